@@ -1,0 +1,1 @@
+# Tool commands, kept here so that the rest of the build names no tool
