@@ -253,9 +253,12 @@ Responses
 For each request the unit expects one DBID and one Comp, as separate
 responses or as one CompDBID, on either lane and in any order relative to other
 transactions. A DBID lets the unit send the line's data on the data port, once
-it holds a data credit. Data beats go out in the order in which their DBIDs
-arrived. Where DBIDs arrive on both lanes in one cycle, lane 0's data goes
-first.
+it holds a data credit. Among the transactions that have their DBID and have
+not sent their data, the oldest (in allocation order) goes first. Data
+therefore need not leave in the order in which the DBIDs arrived. The oldest
+transaction is the one that holds every acknowledgment behind it, so sending
+it first keeps the data port from delaying retirement when split and combined
+responses mix.
 
 A response is stale when its transaction ID has no request outstanding, or
 when that transaction has already received the response that it carries. A
@@ -263,7 +266,8 @@ stale response, or one with opcode 0, is dropped and counted in
 ``STALE_RESPONSE_COUNT``. When the two lanes carry responses for one
 transaction in one cycle, lane 0 is taken first and lane 1 is then judged
 against it: a DBID on one lane and a Comp on the other are both taken, while a
-second DBID or Comp is stale. A CompDBID on a lane counts as both.
+second DBID or Comp is stale. A CompDBID on a lane counts as both, and it is stale as a whole when
+either part has already been received.
 
 Commit acknowledgments
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -330,7 +334,7 @@ Resets
 through a two-stage synchronizer in its own clock domain, on both edges, so
 each domain's reset acts at its own clock edges. Each reset must stay low for
 at least 8 ``clk_core`` cycles and 4 ``clk_apb`` cycles, whichever is longer
-(400 ns at the nominal clocks), with both clocks running.
+(40 ns at the nominal clocks), with both clocks running.
 
 Core reset
 ~~~~~~~~~~
@@ -348,7 +352,9 @@ the counters and the open-TLP state. It leaves the steering table as it was.
 While the core is in reset, APB accesses to the table and to the core
 registers end at once with ``apb_pslverr``, and an access that was waiting
 ends the same way. A write that meets a core reset may or may not have taken
-effect.
+effect. The APB side sees the core reset through its own synchronizer, so
+these accesses also end with ``apb_pslverr`` for up to 3 ``clk_apb`` cycles
+after the core leaves reset.
 
 After the release, ``tlp_ready`` rises within six ``clk_core`` cycles, and a
 beat offered from the first cycle is taken once it does. ``mesh_link_up``
@@ -365,8 +371,10 @@ full or not at all.
 Registers
 ---------
 
-The APB map is 8 KB. Reads of unmapped addresses return zero with
-``apb_pslverr``. A write with ``apb_pstrb`` other than 1111 ends with
+The APB map is 8 KB of 32-bit registers, and ``apb_paddr[1:0]`` is ignored.
+Accesses to unmapped addresses return zero with ``apb_pslverr``. Writes to
+``STATUS`` and ``ID`` have no effect and end without an error, and
+``apb_prdata`` is zero during writes. A write with ``apb_pstrb`` other than 1111 ends with
 ``apb_pslverr`` and has no effect. Accesses to the table and to the core
 registers take several ``clk_apb`` cycles, since they cross into ``clk_core``.
 
