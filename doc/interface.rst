@@ -214,8 +214,10 @@ Line field                   TH set            TH clear
 ============================ ================= =================================
 target queue                 entry target      ``CTRL.default_target``
 stash                        entry stash_en    0
-stash level                  entry level       0
+stash level                  entry level (*)   0
 ============================ ================= =================================
+
+(*) Zero when the entry's stash_en is clear.
 
 The opcode follows from stash and whether all 64 byte enables are set.
 ``CTRL.default_target`` and the table entry are read once for each TLP, at its

@@ -1,172 +1,188 @@
-// Data send: a queue of DBID transaction IDs that takes both response lanes in a cycle
-// and sends one line a cycle while a data credit is held. The head sits in a register
-// that drives the read address of the data and byte-enable macros directly.
+// Data send picks, in each cycle that a data credit is held, the oldest entry that has its
+// DBID and has not sent its data, and reads that line from the data and byte-enable macros.
+// The search runs over the tracker's status bits in groups of eight, once over the entries
+// at or after the retire pointer and once over the whole ring, and the first search wins
+// when it finds one. The pointer's decode and the last pick are kept in registers, so the
+// search starts from flops and ends at the macros' read address.
 
 module tph_dat_send #(
     parameter TRACKER_DEPTH = 128
 ) (
-    input              clk,
-    input              reset,
-    input              reset_ports,
-    input              scan_en,
-    input              link_up,
+    input                          clk,
+    input                          reset,
+    input                          reset_ports,
+    input                          link_up,
 
-    input              push_hint,
-    input      [1:0]   push,
-    input      [13:0]  push_txnid,
+    input      [TRACKER_DEPTH-1:0] entry_live,
+    input      [TRACKER_DEPTH-1:0] entry_dbid,
+    input      [TRACKER_DEPTH-1:0] entry_sent,
+    input                          retire_valid,
+    input      [6:0]               retire_txnid,
 
-    output             line_read_enable,
-    output     [6:0]   line_read_address,
-    input      [511:0] line_read_data,
-    input      [63:0]  line_read_be,
+    output                         line_read_enable,
+    output     [6:0]               line_read_address,
+    input      [511:0]             line_read_data,
+    input      [63:0]              line_read_be,
 
-    output reg         sent_valid,
-    output reg [6:0]   sent_txnid,
+    output reg                     sent_valid,
+    output reg [6:0]               sent_txnid,
 
-    input              mesh_dat_crd,
-    output reg         mesh_dat_valid,
-    output reg [6:0]   mesh_dat_txnid,
-    output reg [511:0] mesh_dat_data,
-    output reg [63:0]  mesh_dat_be
+    input                          mesh_dat_crd,
+    output reg                     mesh_dat_valid,
+    output reg [6:0]               mesh_dat_txnid,
+    output reg [511:0]             mesh_dat_data,
+    output reg [63:0]              mesh_dat_be
 );
 
     localparam GROUPS = (TRACKER_DEPTH + 7) / 8;
+    localparam SLOTS = 8 * GROUPS;
     localparam [6:0] LAST_ENTRY = TRACKER_DEPTH[6:0] - 7'd1;
 
-    reg       head_valid;
-    reg [6:0] head_txnid;
-    reg [6:0] write_pointer;
-    reg [6:0] read_pointer;
-    reg [7:0] stored_count;
+    genvar g;
+    genvar s;
+    genvar b;
+    genvar k;
+
+    // Retire pointer after this cycle
+    wire [6:0] retire_step = (retire_txnid == LAST_ENTRY) ? 7'd0 : retire_txnid + 7'd1;
+    wire [6:0] retire_next = retire_valid ? retire_step : retire_txnid;
+
+    // Decoded from the pointer's next value, so these registers follow the retire pointer
+    // in every cycle without a decode in front of the search.
+    reg  [GROUPS-1:0] later_group;
+    reg  [GROUPS-1:0] pointer_group;
+    reg  [7:0]        pointer_slots;
+    wire [GROUPS-1:0] later_group_next;
+    wire [GROUPS-1:0] pointer_group_next;
+    wire [7:0]        pointer_slots_next;
+
+    generate
+        for (g = 0; g < GROUPS; g = g + 1) begin : pointer_decode
+            localparam [3:0] GROUP = g;
+            assign pointer_group_next[g] = retire_next[6:3] == GROUP;
+            if (g == 0) begin : first_group
+                assign later_group_next[g] = 1'b0;
+            end else begin : other_group
+                assign later_group_next[g] = retire_next[6:3] < GROUP;
+            end
+        end
+        for (s = 0; s < 8; s = s + 1) begin : slot_decode
+            localparam [2:0] SLOT = s;
+            if (s == 7) begin : last_slot
+                assign pointer_slots_next[s] = 1'b1;
+            end else begin : other_slot
+                assign pointer_slots_next[s] = retire_next[2:0] <= SLOT;
+            end
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        if (reset) begin
+            later_group <= {{(GROUPS - 1){1'b1}}, 1'b0};
+            pointer_group <= {{(GROUPS - 1){1'b0}}, 1'b1};
+            pointer_slots <= 8'hff;
+        end else begin
+            later_group <= later_group_next;
+            pointer_group <= pointer_group_next;
+            pointer_slots <= pointer_slots_next;
+        end
+    end
+
+    // Last pick, held out of the search until the tracker marks it sent
+    reg [GROUPS-1:0] picked_group;
+    reg [7:0]        picked_slot;
+
+    // Candidates, with the ring padded to whole groups
+    wire [SLOTS-1:0] pending;
+    wire [SLOTS-1:0] pending_older;
+
+    generate
+        for (g = 0; g < GROUPS; g = g + 1) begin : candidate_group
+            for (s = 0; s < 8; s = s + 1) begin : slot
+                if (8 * g + s < TRACKER_DEPTH) begin : used
+                    wire waiting = entry_live[8*g + s] & entry_dbid[8*g + s] & ~entry_sent[8*g + s];
+                    wire recent = picked_group[g] & picked_slot[s];
+                    wire older = later_group[g] | (pointer_group[g] & pointer_slots[s]);
+                    assign pending[8*g + s] = waiting & ~recent;
+                    assign pending_older[8*g + s] = waiting & ~recent & older;
+                end else begin : unused
+                    assign pending[8*g + s] = 1'b0;
+                    assign pending_older[8*g + s] = 1'b0;
+                end
+            end
+        end
+    endgenerate
+
+    // Two find-first searches, older entries first
+    wire [2*SLOTS-1:0]  search_in = {pending, pending_older};
+    wire [1:0]          search_hit;
+    wire [2*GROUPS-1:0] search_group;
+    wire [13:0]         search_index;
+
+    generate
+        for (k = 0; k < 2; k = k + 1) begin : search
+            wire [SLOTS-1:0]    candidate = search_in[SLOTS*k +: SLOTS];
+            wire [GROUPS-1:0]   group_any;
+            wire [GROUPS-1:0]   group_first;
+            wire [3*GROUPS-1:0] slot_code;
+
+            // First slot within each group
+            for (g = 0; g < GROUPS; g = g + 1) begin : group
+                wire [7:0] bits = candidate[8*g +: 8];
+                wire [7:1] first;
+
+                assign group_any[g] = |bits;
+                for (s = 1; s < 8; s = s + 1) begin : slot
+                    assign first[s] = bits[s] & ~(|bits[s-1:0]);
+                end
+
+                assign slot_code[3*g] = first[1] | first[3] | first[5] | first[7];
+                assign slot_code[3*g + 1] = first[2] | first[3] | first[6] | first[7];
+                assign slot_code[3*g + 2] = first[4] | first[5] | first[6] | first[7];
+            end
+
+            // First group
+            assign group_first[0] = group_any[0];
+            for (g = 1; g < GROUPS; g = g + 1) begin : group_order
+                assign group_first[g] = group_any[g] & ~(|group_any[g-1:0]);
+            end
+
+            // Index of the first candidate
+            wire [6:0] index;
+
+            for (b = 0; b < 4; b = b + 1) begin : group_bit
+                wire [GROUPS-1:0] column;
+                for (g = 0; g < GROUPS; g = g + 1) begin : group
+                    localparam [3:0] GROUP = g;
+                    assign column[g] = group_first[g] & GROUP[b];
+                end
+                assign index[3 + b] = |column;
+            end
+
+            for (b = 0; b < 3; b = b + 1) begin : slot_bit
+                wire [GROUPS-1:0] column;
+                for (g = 0; g < GROUPS; g = g + 1) begin : group
+                    assign column[g] = group_first[g] & slot_code[3*g + b];
+                end
+                assign index[b] = |column;
+            end
+
+            assign search_hit[k] = |group_any;
+            assign search_group[GROUPS*k +: GROUPS] = group_first;
+            assign search_index[7*k +: 7] = index;
+        end
+    endgenerate
+
+    wire              pick_valid = search_hit[1];
+    wire [6:0]        pick_index = search_hit[0] ? search_index[6:0] : search_index[13:7];
+    wire [GROUPS-1:0] pick_group = search_hit[0] ? search_group[GROUPS-1:0] : search_group[2*GROUPS-1:GROUPS];
+
+    // Data credits, held at zero while the link is down
     reg [7:0] credit;
     reg       credit_return;
 
-    // Send while a credit is held
-    wire pop = head_valid & (|credit);
+    wire pop = pick_valid & (|credit);
 
-    // Head refill, lane 0 ahead of lane 1
-    wire       any_push = |push;
-    wire [6:0] first_txnid = push[0] ? push_txnid[6:0] : push_txnid[13:7];
-    wire       head_free = ~head_valid | pop;
-    wire       stored_empty = stored_count == 8'd0;
-    wire       take_stored = head_free & ~stored_empty;
-    wire       take_push = head_free & stored_empty & any_push;
-
-    // Up to two writes into the store
-    wire       write0 = take_push ? (&push) : any_push;
-    wire [6:0] write0_txnid = take_push ? push_txnid[13:7] : first_txnid;
-    wire       write1 = ~take_push & (&push);
-
-    wire [6:0] write_next = (write_pointer == LAST_ENTRY) ? 7'd0 : write_pointer + 7'd1;
-    wire [6:0] write_after = (write_next == LAST_ENTRY) ? 7'd0 : write_next + 7'd1;
-
-    // Storage, gated in groups of eight
-    wire [GROUPS-1:0]          group_clock;
-    wire [TRACKER_DEPTH-1:0]   read_select;
-    wire [7*TRACKER_DEPTH-1:0] stored_txnid;
-
-    genvar g;
-    generate
-        for (g = 0; g < GROUPS; g = g + 1) begin : group
-            localparam [3:0] GROUP = g;
-
-            // Enabled from the lane valid flops, ahead of the take decision, to keep the
-            // response lookup off the gate's enable path.
-            tph_clock_gate u_gate (
-                .clk         (clk),
-                .enable      (push_hint & ((write_pointer[6:3] == GROUP) | (write_next[6:3] == GROUP))),
-                .test_enable (scan_en),
-                .gated_clk   (group_clock[g])
-            );
-        end
-    endgenerate
-
-    genvar i;
-    generate
-        for (i = 0; i < TRACKER_DEPTH; i = i + 1) begin : entry
-            localparam [6:0] INDEX = i;
-
-            reg [6:0] txnid;
-
-            always @(posedge group_clock[i / 8]) begin
-                if (write0 & (write_pointer == INDEX)) begin
-                    txnid <= write0_txnid;
-                end else if (write1 & (write_next == INDEX)) begin
-                    txnid <= push_txnid[13:7];
-                end
-            end
-
-            assign stored_txnid[7*i +: 7] = txnid;
-            assign read_select[i] = read_pointer == INDEX;
-        end
-    endgenerate
-
-    // Oldest stored entry
-    wire [6:0] oldest_txnid;
-
-    genvar b;
-    generate
-        for (b = 0; b < 7; b = b + 1) begin : oldest_bit
-            wire [TRACKER_DEPTH-1:0] column;
-            for (i = 0; i < TRACKER_DEPTH; i = i + 1) begin : entry
-                assign column[i] = stored_txnid[7*i + b];
-            end
-            assign oldest_txnid[b] = |(column & read_select);
-        end
-    endgenerate
-
-    // Pointers and count
-    always @(posedge clk) begin
-        if (reset) begin
-            write_pointer <= 7'd0;
-        end else if (write0 & write1) begin
-            write_pointer <= write_after;
-        end else if (write0) begin
-            write_pointer <= write_next;
-        end
-    end
-
-    always @(posedge clk) begin
-        if (reset) begin
-            read_pointer <= 7'd0;
-        end else if (take_stored) begin
-            if (read_pointer == LAST_ENTRY) begin
-                read_pointer <= 7'd0;
-            end else begin
-                read_pointer <= read_pointer + 7'd1;
-            end
-        end
-    end
-
-    wire [7:0] writes = {7'd0, write0} + {7'd0, write1};
-    wire [7:0] reads = {7'd0, take_stored};
-
-    always @(posedge clk) begin
-        if (reset) begin
-            stored_count <= 8'd0;
-        end else begin
-            stored_count <= stored_count + writes - reads;
-        end
-    end
-
-    // Head register
-    always @(posedge clk) begin
-        if (reset) begin
-            head_valid <= 1'b0;
-        end else if (head_free) begin
-            head_valid <= take_stored | take_push;
-        end
-    end
-
-    always @(posedge clk) begin
-        if (take_stored) begin
-            head_txnid <= oldest_txnid;
-        end else if (take_push) begin
-            head_txnid <= first_txnid;
-        end
-    end
-
-    // Data credits, held at zero while the link is down
     always @(posedge clk) begin
         if (reset) begin
             credit_return <= 1'b0;
@@ -185,9 +201,31 @@ module tph_dat_send #(
         end
     end
 
+    // Last pick
+    always @(posedge clk) begin
+        if (reset | ~pop) begin
+            picked_group <= {GROUPS{1'b0}};
+        end else begin
+            picked_group <= pick_group;
+        end
+    end
+
+    wire [7:0] pick_slot;
+
+    generate
+        for (s = 0; s < 8; s = s + 1) begin : pick_decode
+            localparam [2:0] SLOT = s;
+            assign pick_slot[s] = pick_index[2:0] == SLOT;
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        picked_slot <= pick_slot;
+    end
+
     // Macro read
     assign line_read_enable = pop;
-    assign line_read_address = head_txnid;
+    assign line_read_address = pick_index;
 
     always @(posedge clk) begin
         if (reset) begin
@@ -195,7 +233,7 @@ module tph_dat_send #(
         end else begin
             sent_valid <= pop;
         end
-        sent_txnid <= head_txnid;
+        sent_txnid <= pick_index;
     end
 
     // Data port registers beside the east pins, loaded straight from the macros
