@@ -1,0 +1,83 @@
+# Placement-stage repair, legalization and the placed views
+
+set flow_dir [file dirname [info script]]
+source $flow_dir/platform.tcl
+source $flow_dir/checks.tcl
+set out $::env(OUT)
+
+read_db $out/3_stitch.odb
+read_constraints $::env(SDC) $out/3_place_sdc.log
+source $platform_dir/setRC.tcl
+
+estimate_parasitics -placement
+puts [format "place: worst setup slack before repair %.1f ps" [sta::worst_slack -max]]
+
+repair_design
+
+# Setup repair in two passes
+# The first may size and buffer in LVT only. The second opens SLVT logic
+# cells, so that SLVT goes only to the paths that LVT could not close.
+repair_timing -setup
+unset_dont_use [get_lib_cells -quiet {*_ASAP7_75t_SL}]
+set_dont_use [get_lib_cells -quiet {DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL}]
+repair_timing -setup
+
+detailed_placement
+check_placement -verbose
+
+global_connect
+check_supplies placed
+check_endpoints $out/3_place_check_setup.log 0
+check_macros
+
+# Figures
+estimate_parasitics -placement
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+set cells 0
+set slvt 0
+set taps 0
+set used_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set used_area [expr {$used_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        continue
+    }
+    if {[string match TAPCELL* [$master getName]]} {
+        incr taps
+        continue
+    }
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+        incr slvt
+    }
+}
+set report [open $out/3_place_summary.txt w]
+foreach {name value} [list \
+    cells $cells \
+    taps $taps \
+    utilization_pct [format %.1f [expr {100 * $used_area / $core_area}]] \
+    slvt_pct [format %.1f [expr {100.0 * $slvt / $cells}]] \
+    setup_wns_ps [format %.1f [sta::worst_slack -max]] \
+    setup_tns_ps [format %.1f [sta::total_negative_slack -max]]] {
+    puts "place: $name $value"
+    puts $report "$name $value"
+}
+close $report
+if {$slvt > 0.28 * $cells} {
+    fail "SLVT is [format %.1f [expr {100.0 * $slvt / $cells}]]% of the cells, over 28%"
+}
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 1 > $out/3_place_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/3_place_limits.txt
+
+write_db $out/3_place.odb
+write_def $out/beamish_tph.def
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} $out/beamish_tph.v
+
+# Congestion
+# A global route of the placed cells, only for its usage and overflow per
+# layer; the database above is written without it.
+tee -file $out/3_place_congestion.txt { global_route -verbose -allow_congestion }
