@@ -13,3 +13,14 @@ include tools/tools.mk
 
 clean:
 	rm -rf $(BUILD)/*
+
+# Landing check, as .ci/run calls it
+SIGNOFF_CONFIG := signoff/beamish_tph.toml
+.PHONY: ci ci-function ci-early
+ci: ci-function place equiv ci-early floorplan-check
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/ci/function
+
+ci-early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/beamish_tph.def --out $(BUILD)/ci/early

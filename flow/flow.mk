@@ -93,3 +93,96 @@ flow-checks-negative: $(PLACE_DIR)/3_scan_swap.odb
 			echo "MISSED $$case (exit $$status)"; exit 1; \
 		fi; \
 	done
+
+# Clock tree, routing and GDS
+# The same stamps as above, in a folder of their own. ROUTE_PLACED may name a
+# placed database from elsewhere, which make then takes as it is.
+ROUTE_DIR ?= $(BUILD)/route
+ROUTE_THREADS ?= 8
+ROUTE_PLACED ?= $(PLACE_DIR)/3_place.odb
+KLAYOUT ?= klayout
+ROUTE_SCRIPTS := flow/platform.tcl flow/corners.tcl flow/checks.tcl tools/tools.mk
+ROUTE_ENV = OUT=$(ROUTE_DIR) PLACED=$(ROUTE_PLACED) SDC=$(PLACE_SDC) THREADS=$(ROUTE_THREADS)
+
+.PHONY: cts route gds route-times clock-check clock-check-negative
+
+cts: $(ROUTE_DIR)/4_cts.odb
+route: $(ROUTE_DIR)/beamish_tph.odb $(ROUTE_DIR)/beamish_tph.png route-times
+gds: $(ROUTE_DIR)/beamish_tph.gds
+
+# $(call route_stage,NAME,SCRIPT,INPUTS,DATABASE)
+define route_stage
+$(ROUTE_DIR)/$(1).sha256: $(3) flow/$(2).tcl $(ROUTE_SCRIPTS) FORCE
+	@mkdir -p $$(@D)/logs
+	@sha256sum $(3) flow/$(2).tcl $(ROUTE_SCRIPTS) $(PLACE_SDC) $(wildcard constraints/*.sdc) design.json > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(ROUTE_DIR)/$(4): $(ROUTE_DIR)/$(1).sha256
+	@echo "layout: $(1)"
+	@start=$$$$(date +%s); \
+	$(ROUTE_ENV) $(PLACE_ROUTE) flow/$(2).tcl > $(ROUTE_DIR)/logs/$(1).log 2>&1 \
+		|| { grep -h "FLOW-FAIL\|ERROR" $(ROUTE_DIR)/logs/$(1).log || tail -5 $(ROUTE_DIR)/logs/$(1).log; exit 1; }; \
+	echo "$(1) $$$$(( $$$$(date +%s) - start ))" > $(ROUTE_DIR)/logs/$(1).seconds
+	@grep -h "^clock tree: [a-z]* corner\|^route:\|^finish:" $(ROUTE_DIR)/logs/$(1).log || true
+endef
+
+$(eval $(call route_stage,4_cts,cts,$(ROUTE_PLACED),4_cts.odb))
+$(eval $(call route_stage,5_route,route,$(ROUTE_DIR)/4_cts.odb,5_route.odb))
+$(eval $(call route_stage,6_finish,finish,$(ROUTE_DIR)/5_route.odb,beamish_tph.odb))
+
+$(ROUTE_DIR)/beamish_tph.def $(ROUTE_DIR)/beamish_tph.v $(ROUTE_DIR)/beamish_tph.sdc $(ROUTE_DIR)/beamish_tph.spef: $(ROUTE_DIR)/beamish_tph.odb
+
+$(ROUTE_DIR)/beamish_tph.gds: $(ROUTE_DIR)/beamish_tph.odb flow/gds.py
+	@echo "layout: gds"
+	@start=$$(date +%s); \
+	$(KLAYOUT) -zz -r flow/gds.py -rd def=$(ROUTE_DIR)/beamish_tph.def -rd gds=$@ -rd platform=$(FLOW_HOME)/platforms/asap7 \
+		> $(ROUTE_DIR)/logs/gds.log 2>&1 && grep -q "^gds: .* written" $(ROUTE_DIR)/logs/gds.log \
+		|| { rm -f $@; grep -h "^gds:" $(ROUTE_DIR)/logs/gds.log || tail -5 $(ROUTE_DIR)/logs/gds.log; exit 1; }; \
+	echo "gds $$(( $$(date +%s) - start ))" > $(ROUTE_DIR)/logs/gds.seconds
+	@grep -h "^gds:" $(ROUTE_DIR)/logs/gds.log
+
+$(ROUTE_DIR)/beamish_tph.png: $(ROUTE_DIR)/beamish_tph.odb flow/picture.tcl
+	DEF=$(ROUTE_DIR)/beamish_tph.def PICTURE=$@ QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp \
+		$(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/picture.tcl > $(ROUTE_DIR)/logs/picture.log 2>&1 \
+		|| { tail -5 $(ROUTE_DIR)/logs/picture.log; exit 1; }
+
+ROUTE_STAGES := 4_cts 5_route 6_finish gds
+
+route-times:
+	@for stage in $(ROUTE_STAGES); do cat $(ROUTE_DIR)/logs/$$stage.seconds 2>/dev/null; done \
+		| awk '{ printf "%-12s %5d s\n", $$1, $$2; total += $$2 } END { printf "%-12s %5d s\n", "total", total }'
+	@cat $(ROUTE_DIR)/6_finish_summary.txt
+
+# Clock trees of the routed block
+# One session for each mode and corner. A session that stops before its last
+# line counts as a failure, as does any pin over the SDC's clock-path limit.
+CLOCK_CHECK_DIR ?= $(ROUTE_DIR)/clock_check
+CLOCK_CHECK_EXTRA_SDC ?=
+FUNC_SDC ?= $(PLACE_SDC)
+SHIFT_SDC ?= constraints/shift.sdc
+
+clock-check: $(ROUTE_DIR)/beamish_tph.odb
+	@mkdir -p $(CLOCK_CHECK_DIR); status=0; \
+	for mode in func shift; do \
+		case $$mode in func) sdc="$(FUNC_SDC)" ;; shift) sdc="$(SHIFT_SDC)" ;; esac; \
+		for corner in ss tt ff; do \
+			log=$(CLOCK_CHECK_DIR)/$${mode}_$${corner}.log; \
+			LAYOUT=$(ROUTE_DIR)/beamish_tph.odb MODE=$$mode CORNER=$$corner SDC="$$sdc $(CLOCK_CHECK_EXTRA_SDC)" \
+				THREADS=$(ROUTE_THREADS) REPORT=$(CLOCK_CHECK_DIR)/$${mode}_$${corner}.txt \
+				$(PLACE_ROUTE) checks/clock_tree.tcl > $$log 2>&1 || status=1; \
+			grep -q "^clock-tree: $$mode $$corner passes" $$log || status=1; \
+			grep -h "^clock-tree: $$mode $$corner \|CLOCK-CHECK-FAIL" $$log || tail -3 $$log; \
+		done; \
+	done; \
+	exit $$status
+
+# The same check against a clock-path limit that no tree meets
+clock-check-negative: $(ROUTE_DIR)/beamish_tph.odb
+	@if $(MAKE) --no-print-directory clock-check CLOCK_CHECK_EXTRA_SDC=tests/cases/clock_slew_tight.sdc \
+			CLOCK_CHECK_DIR=$(ROUTE_DIR)/clock_check_tight > $(ROUTE_DIR)/logs/clock_check_tight.log 2>&1; then \
+		echo "MISSED: the clock-tree check passed under tests/cases/clock_slew_tight.sdc"; exit 1; \
+	elif grep -q "over the SDC's clock-path slew limit" $(ROUTE_DIR)/logs/clock_check_tight.log; then \
+		echo "caught: $$(grep -m1 CLOCK-CHECK-FAIL $(ROUTE_DIR)/logs/clock_check_tight.log)"; \
+	else \
+		echo "the clock-tree check failed for another reason:"; tail -5 $(ROUTE_DIR)/logs/clock_check_tight.log; exit 1; \
+	fi

@@ -1,0 +1,57 @@
+include = ["signoff/beamish_tph.limits.toml", "signoff/$variant.toml"]
+design = "design.json"
+
+[vars]
+variant = "base"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram7_256x32"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_256x32.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_256x32.lib" }
+model = ["macros/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["macros/fakeregfile_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_apb_n"]
+modes = ["func"]
+reason = "asynchronous reset inputs, each taken into its own clock by a chain of plain flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.stage3"]
+reason = "the APB side sees the core in reset through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.request", "u_core_regs.acknowledge"]
+reason = "four-phase request and acknowledge of the APB handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.request_address", "u_apb_regs.request_write", "u_apb_regs.request_write_data"]
+reason = "held in clk_apb from the rise of the request until the acknowledge is seen, and taken on the synchronized request's rising edge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_regs.acknowledge_data"]
+reason = "held in clk_core while the acknowledge is high, and taken on the synchronized acknowledge"
