@@ -69,7 +69,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/config.tcl",
+    "config": "flow/flow.mk",
     "sdc": [
       "constraints/func.sdc"
     ]

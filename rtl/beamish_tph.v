@@ -67,6 +67,7 @@ module beamish_tph #(
     // Resets
     wire core_reset_ports;
     wire core_reset;
+    wire core_reset_held;
     wire apb_reset_ports;
     wire apb_reset;
 
@@ -75,7 +76,8 @@ module beamish_tph #(
         .reset_n_in  (rst_core_n),
         .scan_mode   (scan_mode),
         .reset_ports (core_reset_ports),
-        .reset       (core_reset)
+        .reset       (core_reset),
+        .reset_held  (core_reset_held)
     );
 
     tph_reset_sync u_apb_reset_sync (
@@ -83,7 +85,8 @@ module beamish_tph #(
         .reset_n_in  (rst_apb_n),
         .scan_mode   (scan_mode),
         .reset_ports (apb_reset_ports),
-        .reset       (apb_reset)
+        .reset       (apb_reset),
+        .reset_held  ()
     );
 
     // Input buffer
@@ -285,7 +288,7 @@ module beamish_tph #(
         .request_write_data (request_write_data),
         .acknowledge        (acknowledge),
         .acknowledge_data   (acknowledge_data),
-        .core_reset         (core_reset)
+        .core_reset         (core_reset_held)
     );
 
     tph_core_regs u_core_regs (

@@ -5,7 +5,8 @@ module tph_reset_sync (
     input  wire reset_n_in,
     input  wire scan_mode,
     output wire reset_ports,
-    output wire reset
+    output wire reset,
+    output wire reset_held
 );
 
     reg stage1;
@@ -22,5 +23,9 @@ module tph_reset_sync (
     // Scan mode hands reset to the tester
     assign reset_ports = scan_mode ? ~reset_n_in : stage2;
     assign reset = scan_mode ? ~reset_n_in : stage3;
+
+    // Other clock domains take the flop, never the bypass, so that the raw pin
+    // reaches nothing outside this chain in functional mode.
+    assign reset_held = stage3;
 
 endmodule
