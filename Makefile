@@ -10,6 +10,7 @@ include tools/tools.mk
 -include tb/tb.mk
 -include model/model.mk
 -include flow/flow.mk
+-include checks/checks.mk
 
 clean:
 	rm -rf $(BUILD)/*
