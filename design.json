@@ -49,16 +49,23 @@
   ],
   "bench": {
     "top": "tb_beamish_tph",
-    "files": [
-      "macros/fakeram7_256x32.v",
-      "macros/fakeregfile_128x64.v",
-      "tb/tb_beamish_tph.sv"
-    ],
+    "files": ["macros/fakeram7_256x32.v", "macros/fakeregfile_128x64.v", "tb/tph_ref_model.sv", "tb/tb_beamish_tph.sv"],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 8,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=hazards",
+      "+test=shapes",
+      "+test=random_addr",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=both_reset",
+      "+test=apb_traffic",
+      "+test=stale",
+      "+test=counters"
     ]
   },
   "spec": "doc/spec.rst",

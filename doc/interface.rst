@@ -360,7 +360,8 @@ after the core leaves reset.
 
 After the release, ``tlp_ready`` rises within six ``clk_core`` cycles, and a
 beat offered from the first cycle is taken once it does. ``mesh_link_up``
-rises 16 cycles after the core logic leaves reset.
+rises 16 cycles after the core logic leaves reset, which is the 19th
+``clk_core`` rising edge after the first edge that samples ``rst_core_n`` high.
 
 APB reset
 ~~~~~~~~~
@@ -391,7 +392,7 @@ Offset         Name                         Access Description
 0x1010         ``ZERO_LENGTH_COUNT``        RW0    Zero-length TLPs dropped
 0x1014         ``ORPHAN_BEAT_COUNT``        RW0    Beats discarded with no open TLP
 0x1018         ``STALE_RESPONSE_COUNT``     RW0    Stale or reserved responses dropped
-0x101C         ``HAZARD_HOLD_COUNT``        RW0    Lines that waited in the hazard filter
+0x101C         ``HAZARD_HOLD_COUNT``        RW0    Lines whose own signature matched an older entry
 0x1020         ``ID``                       RO     0x5450_4801. Kept in ``clk_apb``, readable during a core reset
 ============== ============================ ====== ==================================================
 

@@ -100,6 +100,9 @@ module tph_apb_regs (
 
     assign apb_pready = ~in_reset & access & (local_access | abort | done);
     assign apb_pslverr = apb_pready & (bad_strobe | unmapped | abort);
-    assign apb_prdata = id_hit ? ID_VALUE : ((done & ~apb_pwrite) ? response_data : 32'd0);
+    wire   id_read = id_hit & ~apb_pwrite;
+    wire   core_read = done & ~apb_pwrite;
+
+    assign apb_prdata = id_read ? ID_VALUE : (core_read ? response_data : 32'd0);
 
 endmodule
