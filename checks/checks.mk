@@ -33,3 +33,22 @@ xcheck-negative: $(XCHECK_DIR)/cells/cells.f
 	if $(MAKE) --no-print-directory xcheck-rtl XCHECK_DIR=$(XCHECK_DIR)/bad XCHECK_RTL="$(subst $(CURDIR)/rtl,$(CURDIR)/$(XCHECK_DIR)/bad/rtl,$(XCHECK_RTL))" >/dev/null 2>&1; \
 		then echo "xcheck: the unreset ready flop was not caught"; exit 1; \
 		else echo "xcheck: the unreset ready flop was caught"; fi
+
+# Scan shift through every chain of the final netlist
+SCAN_NETLIST ?= $(BUILD)/route/beamish_tph.v
+SCAN_CHAINS ?= $(BUILD)/place/scan_chains.txt
+SCAN_DIR ?= $(BUILD)/scan_shift
+
+.PHONY: scan-shift scan-shift-negative
+scan-shift: $(XCHECK_DIR)/cells/cells.f $(SCAN_NETLIST) $(SCAN_CHAINS)
+	mkdir -p $(SCAN_DIR)
+	python3 checks/scan_lengths.py $(SCAN_CHAINS) $(SCAN_SKEW) > $(SCAN_DIR)/lengths.args
+	{ sed 's|^|$(CURDIR)/|' $(XCHECK_DIR)/cells/cells.f; printf '%s\n' $(XCHECK_MACROS) $(CURDIR)/$(SCAN_NETLIST) $(CURDIR)/checks/scan_shift_tb.sv; } > $(SCAN_DIR)/run.f
+	cd $(SCAN_DIR) && $(SIMULATE) -f run.f --top scan_shift_tb --seed 1 -nospecify $$(cat lengths.args) > run.log 2>&1; status=$$?; \
+		tail -3 run.log; [ $$status -eq 0 ] && grep -q "^SCAN PASS" run.log
+
+# A chain list one flop longer than the netlist's chain must fail
+scan-shift-negative:
+	if $(MAKE) --no-print-directory scan-shift SCAN_DIR=$(SCAN_DIR)/negative SCAN_SKEW=--lengthen-first >/dev/null 2>&1; \
+		then echo "scan-shift: the wrong chain length was not caught"; exit 1; \
+		else echo "scan-shift: the wrong chain length was caught"; fi
