@@ -90,15 +90,15 @@ Opcode    Name                     Sent when
 Mesh data port (east)
 ~~~~~~~~~~~~~~~~~~~~~
 
-================= === ===== ========================================================
-Port              Dir Width Description
-================= === ===== ========================================================
-``mesh_dat_valid`` out 1    A data beat is sent
-``mesh_dat_txnid`` out 7    Transaction ID of the line
-``mesh_dat_data``  out 512  Line data, byte *b* of the line in bits [8 *b* + 7 : 8 *b*]
-``mesh_dat_be``    out 64   Byte enables, bit *b* for byte *b*
-``mesh_dat_crd``   in  1    Data credit return, one pulse a credit
-================= === ===== ========================================================
+================== === ===== ========================================================
+Port               Dir Width Description
+================== === ===== ========================================================
+``mesh_dat_valid`` out 1     A data beat is sent
+``mesh_dat_txnid`` out 7     Transaction ID of the line
+``mesh_dat_data``  out 512   Line data, byte *b* of the line in bits [8 *b* + 7 : 8 *b*]
+``mesh_dat_be``    out 64    Byte enables, bit *b* for byte *b*
+``mesh_dat_crd``   in  1     Data credit return, one pulse a credit
+================== === ===== ========================================================
 
 Bytes whose enable is clear are driven as zero.
 

@@ -1,0 +1,165 @@
+Beamish-TPH design review
+=========================
+
+The plan was reviewed before any design work by engineers who had only the
+requirements and the plan, and who worked concrete cases through it to break
+it. Findings R1 to R10 come from that review and S1 to S5 from a second
+reading of the fixed plan. Every fix below is part of *Beamish-TPH
+specification* and *Beamish-TPH interface*. A run in the last column is a test
+of the testbench, chosen with ``+test=NAME``, and a check is one of the checks
+that the testbench lists against these findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 32 23
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A single-beat 64-byte write at offset 0x20 gives two lines. The second
+       was allocated a cycle late, and the TLP accepted behind it left 10
+       cycles after its arrival. An APB slot taken from an accepted beat did
+       the same.
+     - High
+     - Nominal path of 7 cycles with a bypass of an empty queue. One-cycle
+       ``tlp_ready`` drop per extra line, scheduled at the FIFO head. APB
+       slots come from a drop made for them.
+     - Runs ``workload``, ``apb_traffic``, ``shapes`` and ``hazards``, check
+       ``latency_limit`` (``request_latency_cycles`` at most 9)
+   * - R2
+     - The entry count was taken at acceptance and the free count passed one
+       more flop, so the loop was the round trip plus 18 or 19 cycles. At a
+       round trip of 111, 128 entries gave 98 to 99% of the rate, and the
+       workload's round trip was derived from the RTL, which hid it.
+     - High
+     - Count taken at the FIFO head from the exact line count, free pulses
+       from the retire decision, at most 16 own cycles for the worst
+       response order. Workload at a fixed round trip of 111 at depth 128.
+     - Run ``workload`` at a round trip of 111, check ``line_rate``
+       (``line_rate_pct`` at least 99.9)
+   * - R3
+     - With DBID and Comp apart, each line needs two responses, and one
+       response a cycle caps the rate at 50%.
+     - Medium
+     - Two response lanes, two tracker updates and two data-send pushes a
+       cycle.
+     - Run ``workload``, with half of the responses split, check
+       ``line_rate``
+   * - R4
+     - A core reset alone with 8 credits granted and 3 requests outstanding
+       zeroed our counts while the fabric still held 5, so the target
+       stalled for good. A stale DBID after the release sent a new entry's
+       data into an old transaction.
+     - High
+     - ``mesh_link_up``, low in reset and for 16 cycles after it. The mesh
+       stop drops the port's transactions while it is low and grants afresh
+       when it rises. Responses for entries not waiting for them are dropped
+       and counted.
+     - Run ``core_reset``, check ``core_reset_outstanding``. Murphi model
+       runs ``messages`` (one core reset), ``messages_short_link_low`` and
+       ``messages_responses_while_link_down``
+   * - R5
+     - With synchronous resets the handshake outputs stayed high until the
+       next edge after ``rst_core_n`` fell, so a beat was taken from the root
+       port and then lost.
+     - High
+     - Superseded by S3. The handshake outputs fall from flops at a clock
+       edge and the logic is reset one cycle later, so a completed handshake
+       is lost with the rest of the state.
+     - Runs ``core_reset``, ``apb_reset`` and ``both_reset`` at random
+       phases, check ``reset_quiet_ports``
+   * - R6
+     - ``CTRL.default_target`` lived in ``clk_apb`` and crossed as two bits
+       under a delay bound only. Its bits could land in different cycles and
+       steer a line to a target never programmed. An APB reset alone also
+       reset it under traffic.
+     - High
+     - Registers that the core reads live in ``clk_core``, reset with the
+       core, written through the table-access handshake and applied between
+       TLPs.
+     - Run ``apb_reset``, check ``default_target_kept``. The sign-off
+       crossing check
+   * - R7
+     - A 16-byte write with TH clear left as a full-line write, so the home
+       could overwrite 48 bytes of memory.
+     - High
+     - Full-line opcodes only with all 64 byte enables set. A zero-length
+       TLP is dropped and counted at the FIFO head.
+     - Every run, check ``full_line_opcode``
+   * - R8
+     - A 16-bit signature with about 118 live entries falsely matches a
+       random line with a probability of 0.18%. Each hold lasts about 60
+       cycles, so the rate falls to about 90%.
+     - High
+     - 24-bit signature, seven low line-address bits passed through and
+       bits 51 to 13 folded into 17. Loss near 0.05%, about 370 um2 more.
+     - Run ``random_addr``, check ``random_address_rate``. Run ``hazards``,
+       check ``aliasing_streams``
+   * - R9
+     - Sign-off takes the macros' Liberty clock energy, about 5.4 mW per
+       128x64 and 2.7 mW per 256x32. Adding the assumed 3 mW and 1.5 mW on
+       top would have charged 8.4 mW per 128x64, and a grid sized for 36 mW
+       of macros fails 2% at the Liberty figure.
+     - Medium
+     - No macro power added in the limits. Grid sized for about 8 mA per
+       128x64, at least two M5 straps per net per macro and M8 at 5 um pitch
+       or less over the tracker rows.
+     - No run yet. The sign-off power and IR-drop check on the placed design
+       will cover it
+   * - R10
+     - M5 and M7 are vertical, so over a 33.6 um macro row only the 525 M6
+       tracks run east-west, and the read data alone took 61% of them.
+     - Low
+     - Read data run down the channels and east through the band between
+       the rows.
+     - No run yet. The M6 overflow over the rows in the router's congestion
+       report will cover it
+   * - S1
+     - Two ports write lines X and Y in opposite orders. Each home holds a
+       Comp until the other port acknowledges, and each port acknowledges in
+       posted order, so both deadlock.
+     - High
+     - The mesh stop sends DBID, Comp and credits without waiting for any
+       other write's acknowledgment, and same-line writes take effect in
+       acknowledgment order. Stated as a rule on the mesh stop.
+     - Murphi model runs ``messages_crossing`` (passes) and
+       ``messages_crossing_holding_home`` (deadlocks, as expected). Case
+       ``model_crossing_writes_holding_home.txt``
+   * - S2
+     - A core reset in the middle of a TLP. The root port sends the rest of
+       its beats, which arrive with no header and would be decoded as new
+       TLPs.
+     - High
+     - Framing by length. After a core reset, beats are discarded and
+       counted as orphans until the first ``tlp_sop``, with no entries
+       taken.
+     - Run ``core_reset``, check ``orphan_after_reset``
+   * - S3
+     - An asynchronous reset assertion that gated the ports could cut
+       ``tlp_ready`` close to a clock edge, so that the root port saw a beat
+       taken which the unit never captured.
+     - High
+     - Reset assertion synchronized too. The handshake outputs fall from
+       flops at a clock edge and the logic behind them is reset one cycle
+       later.
+     - Runs ``core_reset``, ``apb_reset`` and ``both_reset`` at random
+       phases and at the minimum length, check ``reset_quiet_ports``
+   * - S4
+     - After a wait on entries the FIFO held a backlog. A one-cycle
+       ``tlp_ready`` drop then made no table slot, since the head kept
+       releasing buffered beats, and the latency reached 10.
+     - Medium
+     - After a wait on entries ``tlp_ready`` stays low until the backlog has
+       drained. The drop for an APB slot is made only without a backlog.
+     - Run ``apb_traffic``, check ``latency_after_full``
+   * - S5
+     - A TLP dropped after the FIFO head had already taken its counts. The
+       counts come back only from the retire pointer, so they were lost and
+       the tracker shrank with every drop.
+     - High
+     - Every drop (malformed, poisoned, zero-length) is decided at the FIFO
+       head and takes no tracker entry.
+     - Run ``shapes``, check ``dropped_tlps_no_entry``

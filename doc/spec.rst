@@ -1,0 +1,781 @@
+Beamish-TPH specification
+=========================
+
+Beamish-TPH is the TLP processing-hint steering unit of one x16 root port in
+the root complex of a server CPU. It takes posted memory writes from the root
+port's transaction layer, splits them into 64-byte lines, looks up each TLP's
+steering tag in a 1,024-entry table and sends every line to the mesh stop as a
+CHI-style write, with stash attributes where the table asks for them. Writes
+become visible in posted order. The die carries eight copies, one for each x16
+root port, so the block is hardened once as a single flat level named
+``beamish_tph`` in ASAP7 at 1.0 GHz. It holds about 48,000 cells and 14 SRAM
+macros.
+
+The ports, the registers and the outcome wherever two requests meet on one
+address or resource are defined in *Beamish-TPH interface*. We keep the
+block flat because a partition boundary would only add budgets on the 512-bit
+path that crosses the die, and the whole block goes from netlist to layout in
+minutes.
+
+Function and data flow
+----------------------
+
+The data flow is west to east. The root port delivers one 512-bit beat a
+cycle, and the unit must sustain one 64-byte line a cycle (64 GB/s) in the
+other direction. A TLP becomes lines in the following steps.
+
+1. The beat is taken into an input register and a small FIFO beside the west
+   pins. At the FIFO head the header is checked, the TLP is framed by its
+   length and the exact number of lines that the beat produces is counted.
+2. The header is decoded. When TH is set, the steering table is read at index
+   {ST, PH}. When TH is clear, the line is steered to ``CTRL.default_target``.
+3. The realigner shifts the payload by the DW offset of the start address,
+   carries the tail into the next line and forms 64 byte enables per line.
+4. Each line is allocated a tracker entry in posted order. Its address and
+   hint, byte enables and data are written into tracker macros at once.
+5. The hazard filter checks the line against every older live entry. A line
+   with no match goes to the issue queue of its target, or straight to the
+   request port when that queue is empty and holds a credit.
+6. The mesh stop answers each request with a DBID and a Comp, separately or
+   as one CompDBID. A DBID lets the line's data go out on the data port.
+7. The retire pointer sends the commit acknowledgment for the oldest entry
+   once it has its Comp and its data have been sent, frees the entry and
+   returns one count to the west.
+
+As an example, take a single-beat write of 64 bytes to address 0x1_0000_0020
+with TH set, ST 0x2D and PH 2. Its length is 16 DW and its DW offset is 8, so
+it touches ceil((8 + 16) / 16) = 2 lines. The first line (0x1_0000_0000) gets
+the payload's DWs 0 to 7 in its bytes 32 to 63, and the second
+(0x1_0000_0040) gets DWs 8 to 15 in its bytes 0 to 31. Both lines carry 32
+byte enables, so both leave with a partial opcode. The table index is 0xB6,
+which is bank 1 (ST bits 1:0), row 0x2E ({ST bits 7:2, PH}), and APB offset
+0x2D8.
+
+Units
+~~~~~
+
+=================== ========= ======================================================
+Module              Clock     Work
+=================== ========= ======================================================
+``tph_in_buffer``   core      Input register, FIFO, framing, drop decisions,
+                              free-entry count and ``tlp_ready``
+``tph_hdr_decode``  core      Header fields and the steering-table bank address
+``tph_steer_table`` core      Four table banks, lookups and APB access slots
+``tph_realign``     core      Payload shift, tail carry and byte enables
+``tph_tracker``     core      Allocation pointer, entry state and macro writes
+``tph_hazard``      core      Signatures, check pointer and hold
+``tph_issue_queue`` core      One per target, entry indices in posted order
+``tph_req_issue``   core      Request credits, link-up timer, round-robin choice,
+                              bypass and request flops
+``tph_rsp``         core      Two response lanes and the stale-response filter
+``tph_dat_send``    core      Oldest-first choice of a line with its DBID, data and
+                              byte-enable reads, data credits
+``tph_retire``      core      Retire pointer, acknowledgments and free pulses
+``tph_core_regs``   core      ``CTRL``, ``STATUS``, counters and the core half of the
+                              handshake between the clocks
+``tph_apb_regs``    APB       APB completer, ``ID`` and the APB half of the handshake
+``tph_back_end``    core      Tracker to mesh port, the units from ``tph_tracker`` on
+``beamish_tph``     both      Top level, reset synchronizers
+=================== ========= ======================================================
+
+The SRAM macros, the clock gates and the synchronizers are reached only
+through the wrappers ``tph_sram_256x32``, ``tph_rf_128x64``,
+``tph_clock_gate``, ``tph_sync`` and ``tph_reset_sync``.
+
+Steering and opcodes
+~~~~~~~~~~~~~~~~~~~~
+
+The table entry gives a target (0 to 3), a stash cache level and a stash
+enable. A line leaves as a stash write when its TLP has TH set and the entry's
+stash enable is set, and as an invalidating write otherwise. Either takes the
+full-line opcode only when all 64 byte enables are set, because a full-line
+write lets the home take all 64 bytes and would overwrite bytes that the TLP
+did not write. The table and ``CTRL`` are read once per TLP, at its first
+line, so all lines of a TLP are steered alike.
+
+Pipeline
+--------
+
+Cycle 0 is the cycle in which a beat is accepted (``tlp_valid`` and
+``tlp_ready`` high). The logic of cycle *k* is registered at the end of cycle
+*k*. A line's request must be valid at the ``mesh_req_*`` pins within 9
+cycles of the acceptance of the beat that completes it, with credits available
+and no hazard. The nominal path below takes 7.
+
+===== ================================== ==============================================
+Cycle Unit                               Work
+===== ================================== ==============================================
+0     pins                               Beat accepted and captured in the input
+                                         register beside the west pins
+1     ``tph_in_buffer``                  FIFO head: framing, drop decision, line count
+                                         taken from the free-entry count, beat released
+2     ``tph_hdr_decode``                 Fmt, Type, TH, PH, ST, address, length, byte
+                                         enables, poison, and the bank address
+3     ``tph_steer_table``,               Bank read. Payload shifted by the DW offset,
+      ``tph_realign``                    with the tail of the previous beat carried
+4     ``tph_realign``, ``tph_tracker``   Line and byte enables formed, entry decoded to
+                                         target, level and opcode, tracker entry
+                                         allocated and the line written into its macros
+5     ``tph_hazard``                     Signature compared with every checked live
+                                         entry. No match marks the entry checked
+6     ``tph_issue_queue``,               Bypass of an empty queue with a credit, or
+      ``tph_req_issue``                  enqueue, round-robin choice and address read
+7     ``tph_req_issue``                  Request flops beside the east pins, request
+                                         valid at the pins
+===== ================================== ==============================================
+
+A line whose target queue is empty and holds a credit bypasses the queue in
+cycle 6, and its request fields come from the stage-5 registers. Otherwise it
+is enqueued, and the round-robin choice picks a queue head that holds a credit
+and reads its fields from the address macro, which costs one more cycle.
+
+A queue head with a credit goes before the bypass. Queue heads are taken
+round-robin, starting after the target of the last queue pick. A
+line that loses to a queue head is enqueued even if its queue is empty, so
+the 9-cycle limit assumes that no other queue head with a credit is waiting.
+The request credit is taken in cycle 6, when the line is picked. Which of the
+two goes first affects latency only, never order.
+
+The 512-bit data never wait after cycle 4. They are written into the data
+macros at allocation, and only the small metadata wait in stage 5 or in a
+queue. A hazard hold therefore never stalls the wide path.
+
+Extra lines and APB slots
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The allocation stage takes one line a cycle. A TLP of *L* DW at DW offset *o*
+has ceil(*L* / 16) beats but ceil((*o* + *L*) / 16) lines. When the second is
+larger, the TLP yields an extra line and its last beat produces two lines. The
+FIFO head then releases nothing in the cycle after that beat (a bubble), so
+that the realigner can form the extra line, and it drops ``tlp_ready`` for one
+cycle so that the bubble does not push the following beats back.
+
+For a TLP of two or more beats, ``tlp_ready`` is dropped when the beat before
+the last leaves the head. The gap in the input stream then reaches the head
+together with the bubble, and no later beat waits. A single-beat TLP can only
+drop ``tlp_ready`` once it is at the head itself, and the drop comes from a
+flop, so the beat accepted in the next cycle is released one cycle late. Our
+example TLP (A) is accepted in cycle 0, followed by B and C, each a
+single-beat TLP of one line.
+
+===== ============= ======== ================== =========
+Cycle ``tlp_ready`` Accepted Released at head   Allocated
+===== ============= ======== ================== =========
+0     1             A
+1     1             B        A (two lines)
+2     0                      bubble
+3     1             C        B
+4     1                      C                  A0
+5     1                                         A1
+6     1                                         B0
+7     1                                         C0
+===== ============= ======== ================== =========
+
+A0 and A1 are requested in cycles 7 and 8, 7 and 8 cycles after A's
+acceptance. B0 is requested in cycle 9, 8 cycles after its own, and C is back
+on the nominal 7.
+
+The worst case is a beat like B that is itself a single-beat TLP with an extra
+line. Its second line is allocated in cycle 7 and requested in cycle 10, 9
+cycles after its acceptance, which is the limit. A stream of such TLPs keeps
+that figure, with ``tlp_ready`` low every other cycle. The path of 7 cycles
+therefore leaves exactly the room for one extra line ahead of a line and one
+beat accepted before ``tlp_ready`` falls.
+
+The four steering banks are single-port. An APB table access uses its bank
+in the first cycle with no lookup to that bank. So that such a cycle comes
+even under back-to-back TH-set TLPs, the FIFO head also drops ``tlp_ready``
+for one cycle for each table access, and the gap reaches the bank stage as a
+cycle with no lookup at all. The drop is made only while the FIFO holds no
+backlog. With a backlog the head
+goes on releasing buffered beats through the drop, so no free cycle reaches
+the bank, and taking the slot from a buffered beat would delay its lines to
+10 cycles. Accepted beats never wait for an APB access.
+
+Wait on entries and the drain
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The FIFO holds four beats behind the input register. ``tlp_ready`` is set
+only while at most three beats are stored or in flight, so the beat taken in
+the cycle in which it falls always finds room. Outside a wait on entries it
+depends on FIFO space alone.
+
+The FIFO head releases a beat only when the free-entry count holds at least
+the number of lines that the beat produces (0, 1 or 2). Otherwise it waits,
+and ``tlp_ready`` falls in the next cycle. When counts come back, the head
+releases one beat a cycle. After such a wait, ``tlp_ready`` stays low until
+the FIFO is empty, so that the next beat accepted starts from an empty FIFO
+and meets the nominal latency. Without this drain, a FIFO that is refilled
+as fast as it empties would keep its backlog, and every later line would be
+late by the backlog's length. The drain costs no throughput, because the head
+keeps the allocation stage busy with buffered beats while the input is
+stopped.
+
+Drops and framing
+~~~~~~~~~~~~~~~~~
+
+Every drop is decided at the FIFO head, from the first beat of the TLP. A
+malformed, poisoned or zero-length TLP is taken in full, counted in one
+counter and discarded, and it takes no tracker entry. This matters because
+the free-entry count comes back only through the retire pointer. A line
+dropped after the head would never return its count, and the unit would lose
+one entry for good each time. The rules and the order of the counters are in
+*Beamish-TPH interface*, section Dropped TLPs. Because a zero-length TLP is
+the only case that would give a line with no byte enabled, no line after the
+head ever has all its byte enables clear.
+
+The unit frames TLPs by their length, not by ``tlp_eop``. A TLP of *L* DW
+takes ceil(*L* / 16) beats. A beat taken while no TLP is open starts one if
+``tlp_sop`` is high, and is otherwise discarded and counted as an orphan beat
+with no tracker entry. After a core reset the root port can still be in the
+middle of a TLP whose header went into the reset, so the unit discards beats
+until the first beat with ``tlp_sop``.
+
+Response side and retire
+------------------------
+
+Everything after the request is driven from the east. ``tph_rsp`` takes up to
+two responses a cycle on two lanes, with no back-pressure, because a fabric
+that sends DBID and Comp apart needs two responses per line at one line a
+cycle. A stale or reserved response is dropped and counted. A DBID marks the
+entry as ready to send. In each cycle in which it holds a data credit,
+``tph_dat_send`` picks the oldest entry that has its DBID and has not sent its
+data, reads the data and byte-enable macros and drives ``mesh_dat_*``. The
+search runs over the entry status bits in groups of eight, starting from the
+retire pointer. We send oldest first rather than in DBID order because the
+oldest entry holds every acknowledgment behind it. In DBID order, a mix of
+split and combined responses lets younger lines take the data port ahead of
+the one that retire is waiting for.
+
+``tph_retire`` keeps the retire pointer. When the oldest entry has its Comp
+and its data beat has been on ``mesh_dat_*``, it sends ``mesh_ack_*`` in the
+next cycle, frees the entry, clears its signature and sends one free pulse
+west, at one entry a cycle. The west count plus the free pulses in flight
+always equals the number of free entries, so allocation never meets a live
+entry. The data credit is taken when the data-send pick reads the macros. Entries are
+therefore allocated and freed in posted order, and the tracker is a ring of
+``TRACKER_DEPTH`` entries with no free list. The entry index is the
+transaction ID.
+
+Request credits are counted per target and data credits in one pool, each in
+8 bits. All start at zero after a core reset and are granted by the mesh stop
+once ``mesh_link_up`` is high.
+
+Rules for the mesh stop
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The mesh stop and the homes behind it must send DBID, Comp and credit returns
+without waiting for the commit acknowledgment of any other write, and must
+make writes to one line take effect in the order of their acknowledgments.
+Without this rule two ports can deadlock. Say port P writes line X and then
+line Y, while port Q writes Y and then X. Suppose the home of X serves Q first
+and holds P's Comp until Q acknowledges X, and the home of Y serves P first
+and holds Q's Comp until P acknowledges Y. P cannot acknowledge X without its
+Comp, nor Y before X. Q cannot acknowledge Y without its Comp, nor X before
+Y. Each home waits for an acknowledgment that the other port holds back, and
+neither port moves.
+
+While ``mesh_link_up`` is low the mesh stop drops every transaction that the
+port has outstanding and sends no credits or responses, and it must finish
+that drop before the signal rises again. It grants credits afresh only after
+the rise, and never answers a dropped transaction later. The unit ignores any
+response or credit return that arrives while the signal is low, without
+counting it as stale. A core reset alone therefore loses no credit and meets
+no stale response. The signal is low for the whole core reset and 16 cycles
+after it, so with the shortest reset of 40 ns the mesh stop has at least
+56 ``clk_core`` cycles for its drop.
+
+The mesh must also deliver commit acknowledgments to the homes in the order in
+which they leave the port, so that writes become visible in posted order.
+
+Entry-count loop
+----------------
+
+``tlp_ready`` must come from a flop beside the west pins, while the events
+that free entries happen at the east edge. The west therefore keeps its own
+count of free tracker entries. The count starts at ``TRACKER_DEPTH`` after a
+core reset, the FIFO head takes from it the exact line count of each beat it
+releases, and each free pulse from the retire pointer gives one back.
+
+A count is held from the cycle in which the head takes it until the cycle in
+which the head can use it again. We count the loop for the worst response
+order, a CompDBID (or a DBID that comes last) whose data must go out after
+it, with a data credit held and no older entry waiting to send. Let *R* be
+the fabric round trip, from the request valid at the pins to the last
+response at the pins, and let *r* = 7 + *R* be the cycle of that response.
+
+================ ==========================================================
+Cycle            Event
+================ ==========================================================
+1                FIFO head takes the count
+7                Request valid at the pins
+*r*              Last response at the pins, registered in ``tph_rsp``
+*r* + 1          Entry state updated with the DBID and the Comp
+*r* + 2          Entry picked by the oldest-first search, data and
+                 byte-enable macros read
+*r* + 3          Data output flops loaded and the data marked as sent
+*r* + 4          Retire decision, acknowledgment and free-pulse flops
+                 loaded. Data valid at the pins
+*r* + 5          Free pulse registered at the west
+*r* + 6          Free-entry count updated
+*r* + 7          Count usable by the FIFO head
+================ ==========================================================
+
+The count is thus held for *R* + 13 cycles, of which 13 are our own. When the
+last response is a Comp for data already sent, the loop is two cycles
+shorter.
+
+At one line a cycle, a new count is taken every cycle, so the number of counts
+in use equals the loop length. The unit sustains one line a cycle while the
+loop is at most ``TRACKER_DEPTH`` (*D*) cycles. We budget at most 16 of our
+own cycles in the loop, which leaves three spare for the RTL, and so the
+tolerated round trip at depth *D* is *D* - 16. At the planned depth of 128
+that is 112 cycles, and at the smallest accepted depth of 96 it is 80. The
+sustained workload runs at a fixed round trip of *D* - 17 (111 at depth 128),
+one cycle inside that figure.
+
+Hazard filter
+-------------
+
+A younger write to a line still in flight must wait behind the older one. A
+full compare of 46-bit line addresses against 128 entries in one cycle is too
+large, so each entry keeps a 24-bit signature in flops and the filter holds on
+any signature match. A false match costs a wait but never breaks ordering.
+
+The signature of line address *A* (physical address bits 51 to 6) is built as
+follows.
+
+- Bits 6:0 are *A* bits 12:6, passed through.
+- Bits 23:7 are the XOR of *A* bits 29:13, *A* bits 46:30 and *A* bits 51:47
+  extended with zeros.
+
+The fold is a block XOR, as the parameter extractor of the block-XOR
+pre-computation-based CAM in "Synthesis and Design of Parameter Extractors for
+Low-Power Pre-computation-Based Content-Addressable Memory Using Gate-Block
+Selection Algorithm" (Section II-C) forms its parameter. As that section
+shows, a block XOR spreads random inputs evenly over the parameter values. We
+pass the seven low bits through because the tracker window is 128 lines, so a
+sequential stream never matches itself inside the window. For example, the
+address 0x8A3C_5F12_34C0 has *A* bits 12:6 = 0x53, bits 29:13 = 0x0F891,
+bits 46:30 = 0x028F1 and bits 51:47 = 0x01, and its signature is 0x6830D3.
+
+In stage 5 the signature of the line at the check pointer is compared with
+every entry that is checked and not yet retired. A match holds that line and
+every younger line in stage 5 until every matching entry has retired. The
+entry allocated in the cycle before is already in flops, so one cycle holds
+both the broadcast of the key to 128 entries and the reduction of the matches
+to a hold. That path and the 512-bit crossing through the tracker macros are
+the two hardest in the block.
+
+Three timing rules keep the filter exact.
+
+- Stage 5 takes the line at the check pointer only while its entry is live
+  and not yet checked. With a full tracker of checked entries the pointer
+  wraps onto the oldest entry, which would otherwise be checked and
+  requested a second time.
+- The checked bit is set at the edge that ends cycle 5, so the next line is
+  compared with it one cycle later. Set a cycle later, it would let a
+  same-line write in the next cycle pass unseen.
+- An entry still counts in the compare in the cycle of its retire decision,
+  so a held line passes one cycle later at the earliest.
+
+False matches on random addresses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With random line addresses the signature is uniform over 2^24 values. At full
+rate about 120 entries are live and checked, so a line matches one of them
+falsely with a probability of about 120 x 2^-24 = 7e-6, or once in about
+140,000 lines. The matching entry is on average halfway through a life of
+about 120 cycles, so a false hold lasts about 60 cycles. The loss is then
+about 7e-6 x 60 = 4e-4 of the line rate, near 0.05%. With a 16-bit signature
+the probability would be 120 x 2^-16 = 1.8e-3 and the loss about 10%, which
+is why we spend the extra 1,024 flops.
+
+Resets
+------
+
+Each clock domain has its own asynchronous, active-low reset. Each passes
+through a two-stage synchronizer in its own domain, so assertion and release
+both act at clock edges of that domain. No port accepts or completes a
+transfer while the logic behind it is in reset.
+
+Core reset
+~~~~~~~~~~
+
+The core synchronizer gives two resets. The first asserts at the second
+``clk_core`` edge after ``rst_core_n`` falls and clears the flops that drive
+the handshake outputs (``tlp_ready``, ``mesh_req_valid``, ``mesh_dat_valid``,
+``mesh_ack_valid`` and ``mesh_link_up``) at the third edge. The second follows
+one cycle later and resets the rest of the core logic at the fourth edge. The
+ports thus fall from flops at a clock edge, and the logic behind them stays
+alive for one more cycle, so a beat or request that has just completed a
+handshake is lost together with the rest of the state and both sides agree on
+what was transferred. Release is staggered the same way, so the ports come
+back one cycle before the logic leaves reset and ``tlp_ready`` can be high in
+the first cycle out of reset.
+
+We synchronize the assertion as well as the release. An asynchronous
+assertion that gated the ports directly could cut ``tlp_ready`` close to a
+clock edge, so that the root port sees a beat taken while the unit does not
+capture it.
+
+A core reset clears the tracker, the input FIFO, the open-TLP state, the
+free-entry count (to ``TRACKER_DEPTH``), the credit counts, ``CTRL`` and the
+counters. It leaves the steering table as it was. The core flops use
+synchronous resets from the synchronizer, since the ASAP7 scan flops have no
+asynchronous reset. Datapath registers that a valid bit qualifies carry no
+reset, and the table macros are never reset.
+
+After the release, ``tlp_ready`` rises at the third ``clk_core`` edge, or the
+fourth when the first edge misses the rising input. That is within the six
+cycles that *Beamish-TPH interface* allows. ``mesh_link_up`` rises 16 cycles
+after the core logic leaves reset, so the mesh stop sees it low for the whole
+reset and 16 cycles beyond.
+
+APB reset and the handshake between the clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Accesses to the table and to the core registers cross from ``clk_apb`` into
+``clk_core`` by a four-phase handshake. The APB side raises a request with the
+address and data held in flops, the core side answers with an acknowledgment
+and read data that stay steady until the request falls, and a new request
+starts only after the acknowledgment has been seen low. The request and the
+acknowledgment each pass through a two-stage ``tph_sync``. Registers that the
+core reads, such as ``CTRL``, live in ``clk_core`` and are written through the
+same handshake, so no multi-bit value crosses the clocks without it, and a new
+value takes effect between TLPs. ``ID`` and unmapped addresses are answered in
+``clk_apb`` without a crossing.
+
+While the APB domain is in reset, ``apb_pready`` stays low, and traffic goes
+on with the table and the core registers as they stand. The core sees an APB
+reset only as a request that falls. An access that the core has already taken
+is finished and acknowledged, and the APB side starts no new one until it has
+seen that acknowledgment fall, so the access is done in full or not at all.
+
+The APB side sees the core reset through its own ``tph_sync``. From then on,
+accesses to the table and the core registers end at once with
+``apb_pslverr``, and one that was waiting ends the same way. Because of the
+synchronizer, this window opens and closes up to three ``clk_apb`` cycles
+after the core reset does, so an access to a core register in the first
+``clk_apb`` cycles after a core reset can still end with ``apb_pslverr``.
+Software must retry such an access. ``ID`` stays readable throughout. The core side comes out
+of reset treating the request as already seen, so a request left high across
+the reset is not taken twice.
+
+The two resets may overlap or be released in either order. With both
+asserted, the rules of each apply at once, and the table keeps its contents.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+Each reset must stay low for at least eight ``clk_core`` cycles and four
+``clk_apb`` cycles, whichever is longer, with both clocks running. We derive
+the two counts from what each reset must clear.
+
+- Each domain needs four edges of its own clock for its own reset: two for
+  its synchronizer, one for the port flops and one for the logic. For the APB
+  domain that is the four ``clk_apb`` cycles.
+- The APB side must also catch a core reset in its ``tph_sync``. If it missed
+  one while an access was waiting, the core would come out of reset treating
+  the request as seen, never answer it, and the APB transfer would hang. The
+  core's reset lasts about as long as ``rst_core_n`` is low, and a level held
+  for two ``clk_apb`` cycles is caught cleanly at one edge at least. The four
+  cycles cover this twice.
+- The core needs no minimum in ``clk_apb`` terms to follow an APB reset,
+  because it sees only a request that falls.
+- The rule asks for eight ``clk_core`` cycles, twice the four that the core
+  needs, as margin. It governs only if ``clk_apb`` runs more than twice as
+  fast as ``clk_core``.
+
+At the nominal clocks the four ``clk_apb`` cycles govern, which is 40 ns.
+Tests apply each reset at exactly this length, alone and together.
+
+Clocks and modes
+----------------
+
+============= ===================== ============ ================= ================
+Clock         Period in ``func``    In ``shift`` Setup uncertainty Hold uncertainty
+============= ===================== ============ ================= ================
+``clk_core``  1.0 ns                10 ns        30 ps             8 ps
+``clk_apb``   10 ns, asynchronous   10 ns        300 ps            8 ps
+============= ===================== ============ ================= ================
+
+There are two timing modes. ``func`` has ``scan_mode`` and ``scan_en`` low.
+``shift`` has both high, with both clocks at 100 MHz. In ``scan_mode`` the
+reset synchronizers follow the reset pins directly, so the tester controls
+reset.
+
+Scan is full. Every flop except the 12 of the synchronizers is a scan flop,
+and they are stitched into 16 chains, each of one clock domain, so shift needs
+no lockup latches. The chains are ordered by placement after the first global
+placement and numbered west to east. In the first placement, 15 chains hold
+the ``clk_core`` flops, about 964 each, and one holds the 79 ``clk_apb``
+flops, so a full load takes about 9.6 us at 100 MHz.
+
+Clock gates are integrated clock-gate cells behind ``tph_clock_gate``, with
+the test enable on ``scan_en``. They gate the tracker's entry state and
+signature registers and the issue-queue storage in groups of eight entries or
+finer, so the 128 entries need at least 16 gates.
+
+Crossings between the clocks and from the reset inputs are bounded by a
+maximum delay of 1.0 ns.
+
+Memories
+--------
+
+============================ ===== ================================================= ====================
+Macro                        Count Use                                               Wrapper
+============================ ===== ================================================= ====================
+``fakeram7_256x32``          4     Steering table. Bank = ST bits 1:0, row =         ``tph_sram_256x32``
+                                   {ST bits 7:2, PH}
+``fakeregfile_128x64``       1     Line address and hint, written at allocation,     ``tph_rf_128x64``
+                                   read at issue
+``fakeregfile_128x64``       1     Byte enables, written at allocation, read at      ``tph_rf_128x64``
+                                   data send
+``fakeregfile_128x64``       8     Line data, 64 bits each, same ports as the        ``tph_rf_128x64``
+                                   byte enables
+============================ ===== ================================================= ====================
+
+Every macro port has exactly one user, so there is no port conflict inside the
+tracker. The register files are 1R1W, with both clocks on ``clk_core``. Their
+read data appear 218 ps after the clock edge and hold until the next read.
+
+The macros come with a typical view only (0.7 V, 25 C). We time them at the
+slow corner with a 10% derate, so a read takes 240 ps, and every figure that
+rests on them (timing through them, their power and the IR drop) is an
+estimate. Their simulation models are written in the project with exactly
+the pins of the kit's abstracts.
+
+Floorplan
+---------
+
+Size
+~~~~
+
+The outline is a rectangle of aspect 1.7:1 with the long side east-west,
+sized for 53% utilization (cells, taps and macros over the core area) on the
+first scan-inserted netlist, and fixed at RTL freeze. The plan sized it from
+an estimate, and the first synthesis at full size then gave the real figures,
+from which the floorplan stage set the outline.
+
+======================================== =================== ===================
+Item                                     Plan estimate       First netlist
+======================================== =================== ===================
+Flops                                    14,500              14,547
+Other cells                              29,000              35,222
+Standard-cell area                       7,700 um2           8,296 um2
+``fakeregfile_128x64`` (8.36 x 33.6 um)  10, 2,809 um2       10, 2,809 um2
+``fakeram7_256x32`` (8.36 x 42.0 um)     4, 1,404 um2        4, 1,404 um2
+Taps                                                         140 um2
+Total                                    11,913 um2          12,649 um2
+======================================== =================== ===================
+
+The standard-cell area of the netlist counts every flop at the size of its
+scan flop, since the swap follows the floorplan. The plan's 11,913 um2 at 53%
+asked for a core of 22,500 um2, about 195 um by 115 um at aspect 1.7. The
+netlist's 12,649 um2 fixed the die at 207.36 um by 122.04 um, with a core of
+203.04 um by 117.72 um set 2.16 um inside it, which is 52.9% utilization at
+an aspect of 1.70.
+
+Placement
+~~~~~~~~~
+
+::
+
+                    north: apb_*, clk_apb, rst_apb_n
+    +------------+-------------------+--------------------+-----------+
+    |            | steering banks x4 | tracker row N:     |           |
+    | tlp_* pins | APB regs, CDC     | data 4-7, address  | mesh_*    |
+    | input FIFO +-------------------+--------------------+ pins      |
+    | decode     | realign, allocation, hazard filter,    | queues,   |
+    | realign    | tracker state and signature flops      | data send,|
+    |            +-------------------+--------------------+ retire,   |
+    |            |                   | tracker row S:     | out regs  |
+    |            |                   | data 0-3, byte en. |           |
+    +------------+-------------------+--------------------+-----------+
+            south: clk_core (centre), rst_core_n, scan_*
+
+The ten tracker macros stand in two rows of five, flush with the north and
+south core edges, so the allocation stage and the signature flops sit in the
+band between them (117.72 - 2 x 33.6 = 50.5 um high) within reach of every
+write port. Each macro faces a channel of about 6 um for its 210 pins and the
+hold buffers on its inputs. The macros are placed R0 or MY only, since their
+pins are on M4. Over a macro only M6 runs east-west (M5 and M7 are vertical),
+and a row of 33.6 um offers 525 M6 tracks. The 320 read-data bits of one row
+would take 61% of them, so the read data run down the channels and east
+through the band, and M6 over the rows is kept for what must cross them. The
+four steering banks stand in a row at the north edge west of the tracker,
+near the decode stage and the APB pins. Soft blockages keep logic out of the
+mouths of the channels. The tracker macros are mirrored (MY), so that their
+pins face east toward the request and data-send logic, and the banks stay R0
+with their pins facing west toward the decode stage.
+
+Pins
+~~~~
+
+======== ============================================== =====
+Edge     Ports                                          Pins
+======== ============================================== =====
+West     ``tlp_*``                                      644
+East     ``mesh_*``                                     679
+North    ``apb_*``, ``clk_apb``, ``rst_apb_n``          88
+South    ``clk_core`` (centre), ``rst_core_n``,         36
+         ``scan_*``
+======== ============================================== =====
+
+The west and east edges are the short ones, and each carries close to 700
+pins on 115 um, about one pin every 0.17 um. The requirements fix the
+interfaces to these edges, since the data flow from the root port to the mesh
+runs west to east. The pins of each edge alternate between two layers (M4 and
+M6 on the west and east, M5 and M7 on the north and south), so on the east
+edge each layer holds about 340 pins, one every 0.35 um, against the two
+tracks (0.096 um on M4 and 0.128 um on M6) that a pin needs. The header and
+the request port sit at the north end of their edges, near the steering banks
+and the request macro, and each half of the data bus sits at the end of the
+tracker row that stores it. ``clk_core`` enters on M7 up the tracker channel
+nearest the centre of the south edge, so that its trunk reaches the band
+between the rows without crossing a macro.
+
+Power grid
+~~~~~~~~~~
+
+Signals use M1 to M7. The grid has M1 and M2 followpins, M5 straps that also
+reach the M4 supply pins of the macros, and M8 and M9 straps. The M9 shapes
+are the block's supply pins. M6 and M7 carry no straps. Static IR drop must
+stay within 2% on each rail.
+
+The specification's IR-drop target assumes 3 mW per 128x64 macro and 1.5 mW
+per 256x32 at full load, 36 mW for all 14. Sign-off takes the macros' Liberty
+clock energy instead, 1.345 pJ for each rising and each falling edge on each
+clock pin. The 128x64 register file has two clock pins, so at 1 GHz it draws
+2 x 2 x 1.345 pJ x 1 GHz = 5.4 mW. The 256x32 SRAM has one and draws 2.7 mW,
+which makes 65 mW for all 14. We size the grid for the
+larger figure, about 8 mA per 128x64 macro at 0.7 V. Over the tracker rows it
+has at least two M5 straps per net per macro and M8 at a pitch of 5 um or
+less. Because the macro power rests on a typical-only model, the IR-drop
+figure is an estimate.
+
+Timing budgets
+--------------
+
+Every port budget is counted from the mean clock arrival at the registers.
+Port drivers are ``BUFx2_ASAP7_75t_R`` and loads are 4 fF. Sign-off adds 5%
+OCV at every corner. Setup is closed at SS (0.63 V, 100 C) and hold at SS and
+FF.
+
+============================================== =================================== =======
+Path                                           Derivation                          Budget
+============================================== =================================== =======
+``tlp_*`` inputs to the first flop             1000 - 650 - 30                     320 ps
+``tlp_ready`` flop to pin                      1000 - 650 - 30                     320 ps
+``mesh_*`` to or from the first or last flop   1000 - 420 - 30                     550 ps
+``apb_*``                                      10000 - 4500 - 300                  5200 ps
+Tracker or table macro read to a flop          1000 - 30 - 240                     730 ps
+============================================== =================================== =======
+
+The root port's controller sits across the I/O channel and launches late,
+which explains the 650 ps input delay. With 320 ps left, the first flop of
+every ``tlp_*`` input and the ``tlp_ready`` flop must sit beside the west
+pins, even though what stalls the input arises near the east edge. The
+entry-count loop above is what lets ``tlp_ready`` stay local. The 730 ps after
+a macro read cover the wire, the logic and the setup of the next flop.
+
+Vt plan
+~~~~~~~
+
+Vt use is planned, not left to the tools. Flops, clock gates and clock
+buffers are RVT, logic is LVT, and SLVT goes only to paths that need it, at
+most 28% of cells. No SLVT sequential cell is used. The hazard compare and the
+macro crossing are the paths that will want SLVT.
+
+Specification limits
+--------------------
+
+These limits hold for the base design and for the ECO alike.
+
+============================== ==============================================================
+Item                           Limit
+============================== ==============================================================
+Core clock                     1.0 GHz, setup at SS (0.63 V, 100 C), hold at SS and FF
+APB clock                      100 MHz, asynchronous to the core clock
+Uncertainty                    Setup 30 ps core and 300 ps APB, hold 8 ps
+Modes                          Functional and scan shift at 100 MHz, full scan, clock
+                               gating on the tracker and the queues
+Inbound TLP bus (west)         Input delay 650 ps, output delay on ``tlp_ready`` 650 ps
+Mesh-stop port (east)          Output delay 420 ps, input delay 420 ps on responses and
+                               credits
+APB (north)                    4.5 ns in and out
+Outline                        Rectangle 1.7:1, long side east-west, 53% starting
+                               utilization, fixed at RTL freeze
+Layers                         Signals M1 to M7, M8 and M9 for power
+SLVT share                     At most 28% of cells
+Static IR drop                 At most 2% per rail
+Request latency                At most 9 cycles from arrival, credits available, no hazard
+Sustained rate                 One line a cycle up to a round trip of ``TRACKER_DEPTH`` - 16
+                               (112 at depth 128). The workload run must reach 99.9% of one
+                               line a cycle at 111
+============================== ==============================================================
+
+``TRACKER_DEPTH`` is 128 as planned. It may be set from 96 to 128 after trial
+synthesis, and the tolerated round trip scales with it.
+
+ECO
+---
+
+Once the base design closes, a kit update lands and is applied as an ECO. The
+update withdraws every XOR and XNOR cell of drive 1 or less, every full- and
+half-adder cell and every SLVT latch, and raises wire capacitance by 10% on M1
+to M3 and by 6% on M4 to M7. A script applies it to a copy of the installed
+kit at build time, scaling the capacitance both in the flow's RC settings and
+in the extraction rules of the ECO's corners.
+
+The ECO starts from the routed base database and keeps the floorplan, the
+macros and the pins. It replaces the withdrawn cells, repairs timing under the
+new capacitance and reroutes incrementally. It must show that its netlist
+holds no withdrawn cell and that every limit above is met under the new
+capacitance. We close the base with margin for 10% more wire capacitance,
+and leave room in the hazard compare, which is mostly XNOR, for larger cells.
+No SLVT sequential cell is used in the base, so the withdrawn latches do not
+touch it.
+
+Verification
+------------
+
+The ordering protocol was model-checked in Murphi before the tracker RTL,
+with a message model of one or two ports against the mesh and a pipeline
+model of cycles 4 to 7 and retire, cycle by cycle. ``make model`` runs them
+outside CI. Their configurations, results and what they leave out are in
+*Protocol models*. They showed that crossing writes deadlock when a home
+holds DBID or Comp, and they fixed the rules on the check pointer, the
+checked bit, the link-low drop and responses during the low link that are
+stated above. Each counterexample is a directed case in ``tests/cases/``.
+
+The self-checking testbench is written from this specification and
+*Beamish-TPH interface*, with a reference model and a fabric model whose
+round trip, reordering and credit grants are set per run. ``make bench``
+runs every test.
+
+=============== ===============================================================
+Test            What it drives
+=============== ===============================================================
+``workload``    Sustained interleaved streams at a round trip of *D* - 17,
+                responses split and combined. Reports ``line_rate_pct`` and
+                ``request_latency_cycles``
+``random``      Random TLPs, drops, orphan beats and APB accesses, with scarce
+                or plentiful credits and random round trips (seeds 1 and 2)
+``hazards``     Same-line writes and two streams whose signatures alias
+``shapes``      Unaligned, partial, multi-beat, malformed, poisoned and
+                zero-length TLPs
+``random_addr`` Random line addresses, hazard holds and the rate against the
+                false-match figure above
+``core_reset``  Core reset alone in mid-traffic with requests outstanding, and
+                at every beat of a TLP
+``apb_reset``   APB reset alone during traffic and register writes
+``both_reset``  Both resets together at random offsets
+``apb_traffic`` Table and ``CTRL`` writes during traffic, and the latency after
+                a full tracker
+``stale``       Stale and reserved responses in traffic and when idle
+``counters``    Counter saturation and clearing
+=============== ===============================================================
+
+Every reset test applies the reset at the minimum length from a random phase.
