@@ -298,8 +298,13 @@ this rule two root ports that write the same two lines in opposite orders can
 deadlock, each waiting for an acknowledgment that the other holds.
 
 While ``mesh_link_up`` is low, the mesh stop drops every transaction that the
-port has outstanding and sends no credits or responses. When it rises, the mesh
-stop grants credits afresh.
+port has outstanding and sends no credits or responses, and the unit ignores
+any that arrive (they are not counted as stale). The drop must be complete by
+the time ``mesh_link_up`` rises, which is at least 8 + 18 ``clk_core`` cycles
+after it falls. When it rises, the mesh stop grants credits afresh.
+
+Commit acknowledgments must reach the homes in the order in which they leave
+the port, since the ordering of writes to different lines rests on it.
 
 Hazard filter
 ~~~~~~~~~~~~~
