@@ -25,3 +25,15 @@ ci-function:
 
 ci-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/beamish_tph.def --out $(BUILD)/ci/early
+
+# Sign-off: every level from a clean checkout to GDS, the sign-off command and our own checks
+.PHONY: signoff own-checks
+signoff: gds own-checks
+	signoff run $(SIGNOFF_CONFIG)
+
+own-checks: gds
+	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(BUILD)/route/beamish_tph.v
+	$(MAKE) --no-print-directory scan-shift scan-shift-negative
+	$(MAKE) --no-print-directory clock-check clock-check-negative
+	$(MAKE) --no-print-directory slvt-check slvt-check-negative
+	$(MAKE) --no-print-directory floorplan-check floorplan-check-negative

@@ -52,3 +52,15 @@ scan-shift-negative:
 	if $(MAKE) --no-print-directory scan-shift SCAN_DIR=$(SCAN_DIR)/negative SCAN_SKEW=--lengthen-first >/dev/null 2>&1; \
 		then echo "scan-shift: the wrong chain length was not caught"; exit 1; \
 		else echo "scan-shift: the wrong chain length was caught"; fi
+
+# SLVT share of the final layout's standard cells
+SLVT_DEF ?= $(BUILD)/route/beamish_tph.def
+.PHONY: slvt-check slvt-check-negative
+slvt-check: $(SLVT_DEF)
+	python3 checks/slvt_share.py $(SLVT_DEF)
+
+# The same layout against a limit it cannot meet must fail
+slvt-check-negative: $(SLVT_DEF)
+	if python3 checks/slvt_share.py $(SLVT_DEF) --limit 0 >/dev/null; \
+		then echo "slvt-check: a zero limit was not caught"; exit 1; \
+		else echo "slvt-check: a zero limit was caught"; fi

@@ -100,9 +100,10 @@ flow-checks-negative: $(PLACE_DIR)/3_scan_swap.odb
 ROUTE_DIR ?= $(BUILD)/route
 ROUTE_THREADS ?= 8
 ROUTE_PLACED ?= $(PLACE_DIR)/3_place.odb
+SHIFT_SDC ?= constraints/shift.sdc
 KLAYOUT ?= klayout
 ROUTE_SCRIPTS := flow/platform.tcl flow/corners.tcl flow/checks.tcl tools/tools.mk
-ROUTE_ENV = OUT=$(ROUTE_DIR) PLACED=$(ROUTE_PLACED) SDC=$(PLACE_SDC) THREADS=$(ROUTE_THREADS)
+ROUTE_ENV = OUT=$(ROUTE_DIR) PLACED=$(ROUTE_PLACED) SDC=$(PLACE_SDC) SHIFT_SDC=$(SHIFT_SDC) THREADS=$(ROUTE_THREADS)
 
 .PHONY: cts route gds route-times clock-check clock-check-negative
 
@@ -114,7 +115,7 @@ gds: $(ROUTE_DIR)/beamish_tph.gds
 define route_stage
 $(ROUTE_DIR)/$(1).sha256: $(3) flow/$(2).tcl $(ROUTE_SCRIPTS) FORCE
 	@mkdir -p $$(@D)/logs
-	@sha256sum $(3) flow/$(2).tcl $(ROUTE_SCRIPTS) $(PLACE_SDC) $(wildcard constraints/*.sdc) design.json > $$@.new
+	@sha256sum $(3) flow/$(2).tcl $(ROUTE_SCRIPTS) $(PLACE_SDC) $(SHIFT_SDC) $(wildcard constraints/*.sdc) design.json > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(ROUTE_DIR)/$(4): $(ROUTE_DIR)/$(1).sha256
@@ -123,7 +124,7 @@ $(ROUTE_DIR)/$(4): $(ROUTE_DIR)/$(1).sha256
 	$(ROUTE_ENV) $(PLACE_ROUTE) flow/$(2).tcl > $(ROUTE_DIR)/logs/$(1).log 2>&1 \
 		|| { grep -h "FLOW-FAIL\|ERROR" $(ROUTE_DIR)/logs/$(1).log || tail -5 $(ROUTE_DIR)/logs/$(1).log; exit 1; }; \
 	echo "$(1) $$$$(( $$$$(date +%s) - start ))" > $(ROUTE_DIR)/logs/$(1).seconds
-	@grep -h "^clock tree: [a-z]* corner\|^route:\|^finish:" $(ROUTE_DIR)/logs/$(1).log || true
+	@grep -h "^clock tree: [a-z_]* corner\|^route:\|^finish:" $(ROUTE_DIR)/logs/$(1).log || true
 endef
 
 $(eval $(call route_stage,4_cts,cts,$(ROUTE_PLACED),4_cts.odb))
@@ -158,13 +159,11 @@ route-times:
 # line counts as a failure, as does any pin over the SDC's clock-path limit.
 CLOCK_CHECK_DIR ?= $(ROUTE_DIR)/clock_check
 CLOCK_CHECK_EXTRA_SDC ?=
-FUNC_SDC ?= $(PLACE_SDC)
-SHIFT_SDC ?= constraints/shift.sdc
 
 clock-check: $(ROUTE_DIR)/beamish_tph.odb
 	@mkdir -p $(CLOCK_CHECK_DIR); status=0; \
 	for mode in func shift; do \
-		case $$mode in func) sdc="$(FUNC_SDC)" ;; shift) sdc="$(SHIFT_SDC)" ;; esac; \
+		case $$mode in func) sdc="$(PLACE_SDC)" ;; shift) sdc="$(SHIFT_SDC)" ;; esac; \
 		for corner in ss tt ff; do \
 			log=$(CLOCK_CHECK_DIR)/$${mode}_$${corner}.log; \
 			LAYOUT=$(ROUTE_DIR)/beamish_tph.odb MODE=$$mode CORNER=$$corner SDC="$$sdc $(CLOCK_CHECK_EXTRA_SDC)" \

@@ -52,7 +52,11 @@ set m4_pitch 0.048
 set channel 6.0
 set macro_width [expr {double([[[lindex $data 0] getMaster] getWidth]) / $dbu}]
 set tracker_height [expr {double([[[lindex $data 0] getMaster] getHeight]) / $dbu}]
-set pitch [expr {$site * ceil(($macro_width + $channel) / $site)}]
+# The pitch is a whole number of 0.432 um steps, so that every tracker column
+# meets the M5 track grid at the same offset. With a site-rounded pitch the
+# router could not reach one column's M4 pins past the ends of the macro's own
+# M4 supply rails (641 violations, all at that column).
+set pitch [expr {0.432 * ceil(($macro_width + $channel) / 0.432)}]
 set row_width [expr {4 * $pitch + $macro_width}]
 set tracker_x0 [expr {$site * round(($core_x0 + $core_x1 - $row_width) / 2 / $site)}]
 set north_y [expr {$m4_pitch * floor(($core_y1 - $tracker_height) / $m4_pitch)}]

@@ -9,6 +9,37 @@ read_db $out/3_stitch.odb
 read_constraints $::env(SDC) $out/3_place_sdc.log
 source $platform_dir/setRC.tcl
 
+# Port buffers
+# A port that meets logic directly gets a buffer of its own, so that the pin's
+# load and the logic's drive are fixed by one known cell. Ports that end on a
+# flop, and the clocks, keep their direct connection.
+set port_buffers 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set port [$bterm getName]
+    if {[string match clk_* $port]} {
+        continue
+    }
+    set meets_logic 0
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {![$master isSequential] && ![string match TAPCELL* [$master getName]]} {
+            set meets_logic 1
+        }
+    }
+    if {!$meets_logic} {
+        continue
+    }
+    set base [regsub -all {[\[\]]} $port _]
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx2_ASAP7_75t_R \
+        -buffer_name port_buffer_$base -net_name port_net_$base
+    incr port_buffers
+}
+puts "place: $port_buffers port buffers"
+
 estimate_parasitics -placement
 puts [format "place: worst setup slack before repair %.1f ps" [sta::worst_slack -max]]
 

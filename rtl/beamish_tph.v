@@ -1,7 +1,7 @@
 // Beamish-TPH, TLP processing-hint steering unit of one x16 root port
 
 module beamish_tph #(
-    parameter TRACKER_DEPTH = 128
+    parameter TRACKER_DEPTH = 120
 ) (
     // Clocks, resets and scan
     input  wire         clk_core,

@@ -1,7 +1,7 @@
 // Back end of the unit, from tracker allocation to the mesh-stop port
 
 module tph_back_end #(
-    parameter TRACKER_DEPTH = 128
+    parameter TRACKER_DEPTH = 120
 ) (
     input          clk,
     input          reset,

@@ -6,7 +6,7 @@
 // search starts from flops and ends at the macros' read address.
 
 module tph_dat_send #(
-    parameter TRACKER_DEPTH = 128
+    parameter TRACKER_DEPTH = 120
 ) (
     input                          clk,
     input                          reset,

@@ -5,7 +5,7 @@
 // entry flops.
 
 module tph_hazard #(
-    parameter TRACKER_DEPTH = 128
+    parameter TRACKER_DEPTH = 120
 ) (
     input                             clk,
     input                             reset,

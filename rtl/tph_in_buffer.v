@@ -7,7 +7,7 @@
 // realigner's extra line and for a steering-table access from APB.
 
 module tph_in_buffer #(
-    parameter TRACKER_DEPTH = 128
+    parameter TRACKER_DEPTH = 120
 ) (
     input  wire         clk,
     input  wire         reset,

@@ -1,7 +1,7 @@
 // Transaction-ID queue of one target, with its head in a register
 
 module tph_issue_queue #(
-    parameter TRACKER_DEPTH = 128
+    parameter TRACKER_DEPTH = 120
 ) (
     input            clk,
     input            reset,

@@ -1,7 +1,7 @@
 // Retire in allocation order: acknowledge the oldest entry once it has its Comp and its data sent
 
 module tph_retire #(
-    parameter TRACKER_DEPTH = 128
+    parameter TRACKER_DEPTH = 120
 ) (
     input                          clk,
     input                          reset,

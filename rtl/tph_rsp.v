@@ -2,7 +2,7 @@
 // dropped against the entry state, lane 0 first. A taken DBID goes to the data-send queue.
 
 module tph_rsp #(
-    parameter TRACKER_DEPTH = 128
+    parameter TRACKER_DEPTH = 120
 ) (
     input                          clk,
     input                          reset,

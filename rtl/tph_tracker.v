@@ -5,7 +5,7 @@
 // flops, which the hazard, response, data-send and retire units set and clear.
 
 module tph_tracker #(
-    parameter TRACKER_DEPTH = 128
+    parameter TRACKER_DEPTH = 120
 ) (
     input                            clk,
     input                            reset,
