@@ -142,8 +142,12 @@ $(ROUTE_DIR)/beamish_tph.gds: $(ROUTE_DIR)/beamish_tph.odb flow/gds.py
 	echo "gds $$(( $$(date +%s) - start ))" > $(ROUTE_DIR)/logs/gds.seconds
 	@grep -h "^gds:" $(ROUTE_DIR)/logs/gds.log
 
+# Routed picture: cells, macros, pins and the top signal layer, so that the
+# floorplan still shows through the wiring.
+ROUTE_PICTURE_HIDE := M1 M2 M3 M4 M5 M6 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8
 $(ROUTE_DIR)/beamish_tph.png: $(ROUTE_DIR)/beamish_tph.odb flow/picture.tcl
-	DEF=$(ROUTE_DIR)/beamish_tph.def PICTURE=$@ QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp \
+	DEF=$(ROUTE_DIR)/beamish_tph.def PICTURE=$@ PICTURE_HIDE="$(ROUTE_PICTURE_HIDE)" \
+		QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp \
 		$(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/picture.tcl > $(ROUTE_DIR)/logs/picture.log 2>&1 \
 		|| { tail -5 $(ROUTE_DIR)/logs/picture.log; exit 1; }
 

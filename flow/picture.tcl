@@ -11,8 +11,12 @@ read_def $::env(DEF)
 
 # Cells, macros, pins and the M5 straps; the rails and the upper mesh would
 # cover the rest.
+set hide {M1 M2 M6 M7 M8 M9 V1 V2 V5 V6 V7 V8}
+if {[info exists ::env(PICTURE_HIDE)]} {
+    set hide $::env(PICTURE_HIDE)
+}
 set hidden {}
-foreach layer {M1 M2 M6 M7 M8 M9 V1 V2 V5 V6 V7 V8} {
+foreach layer $hide {
     lappend hidden -display_option [list Layers/$layer false]
 }
 save_image -resolution 0.25 {*}$hidden $::env(PICTURE)
