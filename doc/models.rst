@@ -11,10 +11,10 @@ generated C is compiled with ``cc -O2 -mcx16`` and run on two threads.
 
 ``make model`` runs every configuration below from an empty
 ``build/model/`` and fails if a configuration that should pass finds an
-error, or if an expected counterexample is not found, or if a run takes more
-than five minutes. It is not part of CI. Each run leaves its model, its log
-and any counterexample trace in ``build/model/NAME.log``, and one line in
-``build/model/summary.txt``.
+error or explores no state, if an expected counterexample is not found, or
+if a run takes more than five minutes. It is not part of CI. Each run leaves
+its model, its log and any counterexample trace in ``build/model/NAME.log``,
+and one line in ``build/model/summary.txt``.
 
 Message model
 -------------
@@ -23,11 +23,10 @@ Message model
 entries whose transaction ID is the entry index. An entry is accepted at the
 allocation pointer, passes the hazard filter in allocation order, waits in
 its target's queue until it holds a request credit, and is then requested.
-Requests of one target leave in posted order. A DBID puts the entry into the
-data-send set, from which the oldest entry sends its data when the port holds
-a data credit.
-The retire pointer acknowledges the oldest entry once it has its Comp and has
-sent its data.
+Requests of one target leave in posted order. Once an entry has its DBID it
+waits to send its data, and whenever the port holds a data credit the oldest
+waiting entry sends. The retire pointer acknowledges the oldest entry once it
+has its Comp and has sent its data.
 
 On the mesh side each transaction ID of each port has the home's view: open
 or idle, which responses it has sent, and whether its data has arrived. A
@@ -75,8 +74,8 @@ in the RTL. The state holds:
 * the west free-entry count and the free pulse from the retire decision
 * the stage 6 input register, the per-target issue queues and the
   round-robin pointer
-* the request credits, the request register at the pins, the data-send
-  queue, the data credit and the data register at the pins
+* the request credits, the request register at the pins, the data
+  credits and the data register at the pins
 * the acknowledgment register at the pins
 
 In each cycle a new line may reach cycle 4 while the west count allows it,
@@ -89,6 +88,13 @@ has a credit, and otherwise it is enqueued. Cycle 7 is the request at the
 pins. Retire acknowledges the entry at the retire pointer when it has its
 Comp and its data beat has been on the pins, one entry a cycle.
 
+There is no data-send queue. In each cycle in which a data credit is held,
+the data send scans the tracker's DBID and data-sent bits from the retire
+pointer round the ring and puts the first entry that is waiting into the
+data register. The entry already in the data register was picked in the
+cycle before and is left out, since its data-sent bit is set only at the
+coming edge.
+
 The mesh side records what it has seen at the pins and checks it. A request
 must not reuse an open transaction ID, must not pass an older line of its
 own target, and must not name a line that has an unacknowledged write. Data
@@ -96,8 +102,8 @@ must follow a DBID, arrive once, and carry the line of its own transaction.
 Acknowledgments must come in allocation order and only for complete
 transactions. Invariants tie the tables together: the west count matches the
 free entries, a checked line waits in exactly one place until it is issued,
-the queues hold only checked lines of their own target, the data-send queue
-holds only lines with a DBID and no data sent, and every credit is with the
+the queues hold only checked lines of their own target, the data register
+holds only a line with a DBID and no data sent, and every credit is with the
 unit, in the request or data register, or with the mesh.
 
 Both models check progress as the liveness property "every accepted line is
@@ -114,25 +120,29 @@ threads a run.
 ================================== ===================================== ========== ========= ==============================
 Configuration                      Size                                  States     Time (s)  Result
 ================================== ===================================== ========== ========= ==============================
-messages                           1 port, 3 entries, 2 targets,         2,157,868  104       passes
+messages                           1 port, 3 entries, 2 targets,         2,153,548  109       passes
                                    2 lines, 1 credit each, 1 reset
-messages_crossing                  2 ports, 2 entries each, 2 lines      855,983    70        passes
-messages_crossing_holding_home     as above, homes hold DBID, Comp       129,367    8         deadlock, as expected
+messages_crossing                  2 ports, 2 entries each, 2 lines      851,660    72        passes
+messages_crossing_holding_home     as above, homes hold DBID, Comp       129,151    9         deadlock, as expected
                                    and credit
-messages_no_hazard_filter          messages without the hazard filter    2,236      0         order error, as expected
-messages_short_link_low            link rises before the drop ends       778        0         stale transaction, as expected
-messages_responses_while_link_down unit takes responses with link low    2,366      0         stale response, as expected
-messages_credits_while_link_down   unit takes credits with link low      2,181      0         credit error, as expected
-pipeline                           3 entries, 2 targets, 3 lines,        345,864    83        passes
-                                   1 credit each
-pipeline_late_checked_bit          checked bit set in cycle 6            562        0         order error, as expected
+messages_no_hazard_filter          messages without the hazard filter    1,778      0         order error, as expected
+messages_short_link_low            link rises before the drop ends       1,119      0         stale transaction, as expected
+messages_responses_while_link_down unit takes responses with link low    2,394      0         stale response, as expected
+messages_credits_while_link_down   unit takes credits with link low      2,852      0         credit error, as expected
+pipeline                           3 entries, 2 targets, 3 lines,        539,688    135       passes
+                                   1 request credit per target,
+                                   2 data credits
+pipeline_late_checked_bit          checked bit set in cycle 6            399        0         order error, as expected
+pipeline_last_pick_not_held        last data pick not left out           799        0         data sent twice, as expected
 ================================== ===================================== ========== ========= ==============================
 
-The whole run takes five to six minutes. The state counts of the failing
-runs vary from run to run, because the two threads meet the first error at
-different points. For the same reason the credit case can stop at any of
+The whole run takes about seven minutes, compilation included. The state
+counts of the failing runs vary from run to run, because the two threads
+meet the first error at different points. For the same reason the credit case can stop at any of
 three errors: a broken credit count, a credit beyond the grant, or a request
-that reuses a transaction ID that the mesh stop has not yet dropped.
+that reuses a transaction ID that the mesh stop has not yet dropped. The
+last-pick case is accepted with either of its two symptoms, the data register
+holding a line already sent or the home receiving a line twice.
 
 ``make model-home-holds`` runs the crossing case with a home that holds only
 DBID or only Comp. It is kept out of ``make model`` because it is slow.
@@ -140,8 +150,8 @@ DBID or only Comp. It is kept out of ``make model`` because it is slow.
 ================================== ========== ========= ==========================
 Configuration                      States     Time (s)  Result
 ================================== ========== ========= ==========================
-messages_crossing_home_holds_dbid  290,199    26        deadlock, as expected
-messages_crossing_home_holds_comp  586,853    62        deadlock, as expected
+messages_crossing_home_holds_dbid  294,939    27        deadlock, as expected
+messages_crossing_home_holds_comp  581,723    59        deadlock, as expected
 ================================== ========== ========= ==========================
 
 What the models leave out
@@ -158,10 +168,14 @@ with them accepted and the link up, and has no reset.
 The pipeline model leaves out cycles 1 to 3, so the extra lines of the
 realigner, APB slots and the latency of the free pulse to the input buffer
 appear only as cycles in which no line arrives. The macro reads of cycle 6
-and of the data send are not modelled. A response updates the tracker at the
-edge of the cycle in which it is on the lanes, and a credit pulse is counted
-before the next edge rather than at it. Both only let the mesh answer a cycle
-sooner than it can. There is no reset, and the mesh sends no stale
+and of the data send are not modelled. A queue pick therefore reaches the
+request register a cycle sooner than in the RTL, and no bypass waits for the
+queue pick of the cycle before. A picked data beat is at the pins one cycle
+after the pick instead of two, but its data-sent bit is seen two cycles after
+the pick in both, so the one cycle in which the last pick is left out is the
+same. A response updates the tracker at the edge of the cycle in which it is
+on the lanes, and a credit pulse is counted before the next edge rather than
+at it. Both only let the mesh answer a cycle sooner than it can. There is no reset, and the mesh sends no stale
 response. The signature is the line itself, so false matches of the 24-bit
 signature are not modelled. A false match only adds a hold that ends when
 the older entry retires, so it cannot break order or progress.
@@ -178,9 +192,9 @@ for its older write. Nothing moves. Under the rule of the interface the same
 two ports always finish. Holding DBID alone or Comp alone deadlocks in the
 same way. The crossing case cannot show a deadlock from a held credit alone,
 because the two writes of a port use different targets, so a held credit
-stops nothing (a run of it passes, with 2,639,257 states in 225 s). With more writes a held credit can stop an older write of one
-target while a younger write of the other target owns a line, which closes
-the same loop. We keep credits in the rule for that reason, without a model
+stops nothing (a run of it passes, with 2,751,565 states in 232 s). With
+more writes a held credit can stop an older write of one target while a
+younger write of the other target owns a line, which closes the same loop. We keep credits in the rule for that reason, without a model
 run behind it.
 
 **A full tracker puts the check pointer on a checked entry.** The first
@@ -212,10 +226,41 @@ are both requested before the older one is acknowledged
 (``messages_no_hazard_filter``). This confirms that the filter, not the
 per-target queues, keeps same-line order.
 
-**Priority in cycle 6 does not affect order.** The pipeline model reaches
-the same states whether a queue head or the bypass goes first, because a
-credit that returns a cycle later gives the other order. The choice is one
-of latency, listed below.
+**Priority in cycle 6 does not affect order.** Whether a queue head or the
+bypass goes first, a credit that returns a cycle later gives the other
+order, so the choice is one of latency, listed below.
+
+**The last data-send pick must be left out for one cycle.** The data-sent
+bit of an entry is set at the edge after its pick, so in the next cycle the
+entry still shows its DBID and no data sent. With a second data credit the
+search finds it again, and the home receives the line twice
+(``pipeline_last_pick_not_held``). One data credit hides this, because the
+credit of the first beat cannot come back in time, so the pipeline model
+has two.
+
+**Oldest-first data send keeps every property.** The data send used to keep
+a queue of transaction IDs in DBID order and now searches from the retire
+pointer. Either way it sends only an entry that has its DBID and has not
+sent its data, one a cycle for each data credit, so the data checks at the
+home (a DBID first, one beat, the entry's own line) and the credit count
+hold for any choice among the waiting entries. The request and
+acknowledgment checks do not read the data port at all. For progress, every
+pick removes one waiting entry and its credit comes back, so each waiting
+entry is sent in the end under either order, and oldest first sends the
+entry at the retire pointer as soon as a credit is there. The order is thus
+a matter of rate, and a DBID-order variant cannot serve as a design
+alternative that must fail. The runs below agree. They were made once, outside ``make model``, and the DBID-order rows
+use the previous version of ``model/pipeline.m``, in which a bypass also
+moved the round-robin pointer.
+
+============================ ============ ============ ========== ========= ======
+Data send                    Data credits Round robin  States     Time (s)  Result
+============================ ============ ============ ========== ========= ======
+queue in DBID order          1            bypass moves 345,864    84        passes
+oldest first                 1            queue picks  331,704    82        passes
+queue in DBID order          2            bypass moves 558,900    129       passes
+oldest first                 2            queue picks  539,688    135       passes
+============================ ============ ============ ========== ========= ======
 
 Rules for the specification
 ---------------------------
@@ -231,11 +276,17 @@ the specification must state.
    decision. A held line passes at the earliest in the next cycle.
 #. In cycle 6 a queue head with a credit goes before the bypass. Queue
    heads are taken round-robin, starting after the target of the last
-   queue pick. A line that loses to a queue head is enqueued even
-   if its queue is empty. The 9-cycle request latency assumes that no other
-   queue head with a credit is waiting.
-#. A request credit is taken in cycle 6, when the line is picked. A data
-   credit is taken when the head of the data-send queue is read.
+   queue pick. A bypass does not move the round-robin pointer. A line that
+   loses to a queue head is enqueued even if its queue is empty. The
+   9-cycle request latency assumes that no other queue head with a credit
+   is waiting.
+#. A request credit is taken in cycle 6, when the line is picked. The data
+   credit is taken when the picked entry is read.
+#. The data send picks, among the entries that have their DBID and have
+   not sent their data, the first at or after the retire pointer, wrapping
+   round the ring, one a cycle while a data credit is held. The entry
+   picked in one cycle is not picked in the next, because its data-sent
+   bit is not yet set.
 #. An entry retires when it has its Comp and its data beat has been on
    ``mesh_dat_*``. The retire decision frees the entry and clears its
    signature, the acknowledgment is at the pins in the next cycle, and the
@@ -275,4 +326,6 @@ model_short_link_low.txt                 a stale response after a core reset is 
                                          counted
 model_responses_while_link_down.txt      responses and credits during the low link are
                                          ignored
+model_data_send_last_pick.txt            a DBID with a spare data credit sends one beat,
+                                         and two DBIDs in one cycle send the older first
 ======================================== ===================================================

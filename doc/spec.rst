@@ -131,8 +131,10 @@ and reads its fields from the address macro, which costs one more cycle.
 
 A queue head with a credit goes before the bypass. Queue heads are taken
 round-robin, starting after the target of the last queue pick. A
-line that loses to a queue head is enqueued even if its queue is empty, so
-the 9-cycle limit assumes that no other queue head with a credit is waiting.
+line that loses to a queue head is enqueued even if its queue is empty, and
+so is a line that arrives in the cycle after a queue pick, whose request
+register is taken by the picked head's macro read. The 9-cycle limit assumes
+that no other queue head with a credit is waiting.
 The request credit is taken in cycle 6, when the line is picked. Which of the
 two goes first affects latency only, never order.
 
@@ -242,7 +244,9 @@ entry as ready to send. In each cycle in which it holds a data credit,
 ``tph_dat_send`` picks the oldest entry that has its DBID and has not sent its
 data, reads the data and byte-enable macros and drives ``mesh_dat_*``. The
 search runs over the entry status bits in groups of eight, starting from the
-retire pointer. We send oldest first rather than in DBID order because the
+retire pointer. The entry picked in one cycle is skipped in the next, because
+its data-sent bit is only set at the edge after that, and with a spare data
+credit it would otherwise be sent twice. We send oldest first rather than in DBID order because the
 oldest entry holds every acknowledgment behind it. In DBID order, a mix of
 split and combined responses lets younger lines take the data port ahead of
 the one that retire is waiting for.

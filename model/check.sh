@@ -19,6 +19,18 @@ for tool in rumur cc timeout; do
   fi
 done
 
+if [ ! -s "$source" ]; then
+  echo "model $name: $source is missing or empty" >&2
+  exit 1
+fi
+
+# The configured copy is written over its output path, so a source that
+# already sits there would be read back empty.
+if [ "$(realpath -m "$source")" = "$(realpath -m "$dir/$name.m")" ]; then
+  echo "model $name: source and configured copy are the same file" >&2
+  exit 1
+fi
+
 # configuration
 edits=()
 for setting in "$@"; do
@@ -49,7 +61,9 @@ states=${states:-?}
 verdict=""
 case $expect in
   pass)
-    if [ "$status" = 0 ] && grep -q "No error found" "$dir/$name.log"; then
+    # An empty model also ends with no error found, after 0 states.
+    if [ "$status" = 0 ] && grep -q "No error found" "$dir/$name.log" \
+       && [ "$states" != "?" ] && [ "$states" -gt 0 ]; then
       verdict="passed"
     fi
     ;;

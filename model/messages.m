@@ -42,8 +42,6 @@ type
     occupancy: Occupancy;
     request_credits: array [Target] of 0..REQUEST_CREDITS;
     data_credits: 0..DATA_CREDITS;
-    send_queue: array [Entry] of Entry;
-    send_count: Occupancy;
     link_up: boolean;
   end;
 
@@ -91,6 +89,13 @@ end;
 function checked(p: Port; e: Entry): boolean;
 begin
   return unit[p].phase[e] = Queued | unit[p].phase[e] = Requested;
+end;
+
+function waiting_to_send(p: Port; e: Entry): boolean;
+begin
+  return unit[p].phase[e] = Requested
+       & unit[p].entry[e].has_dbid
+       & !unit[p].entry[e].data_sent;
 end;
 
 function holding(): boolean;
@@ -149,7 +154,6 @@ begin
     unit[p].request_credits[t] := 0;
   end;
   unit[p].data_credits := 0;
-  unit[p].send_count := 0;
   unit[p].link_up := false;
 end;
 
@@ -182,13 +186,6 @@ begin
   unit[p].occupancy := unit[p].occupancy + 1;
 end;
 
-procedure push_send_queue(p: Port; e: Entry);
-begin
-  assert unit[p].send_count < ENTRY_COUNT "data-send queue overflow";
-  unit[p].send_queue[unit[p].send_count] := e;
-  unit[p].send_count := unit[p].send_count + 1;
-end;
-
 -- A response that the entry is not waiting for is an error here, because a
 -- conforming mesh stop never sends one. The unit itself drops and counts it.
 procedure take_response(p: Port; e: Entry; r: Response);
@@ -205,7 +202,6 @@ begin
       error "second DBID";
     end;
     unit[p].entry[e].has_dbid := true;
-    push_send_queue(p, e);
   case Comp:
     if unit[p].entry[e].has_comp then
       error "second Comp";
@@ -217,7 +213,6 @@ begin
     end;
     unit[p].entry[e].has_dbid := true;
     unit[p].entry[e].has_comp := true;
-    push_send_queue(p, e);
   end;
 end;
 
@@ -290,36 +285,32 @@ ruleset p: Port do
     end;
   end;
 
-  rule "send data"
-    unit[p].send_count > 0 & unit[p].data_credits > 0
-  ==>
-  var e: Entry;
-  begin
-    e := unit[p].send_queue[0];
-    for i: 1..ENTRY_COUNT - 1 do
-      if i < unit[p].send_count then
-        unit[p].send_queue[i - 1] := unit[p].send_queue[i];
-      end;
-    end;
-    unit[p].send_count := unit[p].send_count - 1;
-    undefine unit[p].send_queue[unit[p].send_count];
-    unit[p].data_credits := unit[p].data_credits - 1;
-    assert unit[p].phase[e] = Requested & !unit[p].entry[e].data_sent
-      "data sent for an entry that is not waiting to send it";
-    unit[p].entry[e].data_sent := true;
+  -- oldest first among the entries with a DBID
+  ruleset e: Entry do
+    rule "send data"
+      waiting_to_send(p, e)
+      & unit[p].data_credits > 0
+      & !(exists o: Entry do
+            waiting_to_send(p, o) & age(p, o) < age(p, e)
+          end)
+    ==>
+    begin
+      unit[p].data_credits := unit[p].data_credits - 1;
+      unit[p].entry[e].data_sent := true;
 
-    -- data check at the home
-    alias x: stop[p].transaction[e] do
-      if x.stage != Accepted | !x.dbid_sent | x.data_received then
-        error "data for a transaction that did not ask for it";
+      -- data check at the home
+      alias x: stop[p].transaction[e] do
+        if x.stage != Accepted | !x.dbid_sent | x.data_received then
+          error "data for a transaction that did not ask for it";
+        end;
+        if x.line != unit[p].entry[e].line then
+          error "data of another line";
+        end;
+        x.data_received := true;
       end;
-      if x.line != unit[p].entry[e].line then
-        error "data of another line";
-      end;
-      x.data_received := true;
+      assert stop[p].data_credit_returns < DATA_CREDITS "data credit beyond the pool";
+      stop[p].data_credit_returns := stop[p].data_credit_returns + 1;
     end;
-    assert stop[p].data_credit_returns < DATA_CREDITS "data credit beyond the pool";
-    stop[p].data_credit_returns := stop[p].data_credit_returns + 1;
   end;
 
   -- retire pointer, one acknowledgment at a time in posted order

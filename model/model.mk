@@ -38,6 +38,9 @@ model:
 	$(MODEL_CHECK) pipeline_late_checked_bit $(PIPELINE) \
 	  'fail:younger write to a line requested before the older was acknowledged' \
 	  CHECKED_BIT_IN_CYCLE_5=false
+	$(MODEL_CHECK) pipeline_last_pick_not_held $(PIPELINE) \
+	  'fail:data sent twice|invariant "the data register holds a line with a DBID and no data sent" failed' \
+	  LAST_PICK_HELD_OUT=false
 
 	@echo "models: all results as expected"
 

@@ -5,8 +5,9 @@ const
   TARGET_COUNT: 2;
   LINE_COUNT: 3;
   REQUEST_CREDITS: 1;
-  DATA_CREDITS: 1;
+  DATA_CREDITS: 2;
   CHECKED_BIT_IN_CYCLE_5: true;
+  LAST_PICK_HELD_OUT: true;
 
 type
   Entry: 0..ENTRY_COUNT - 1;
@@ -50,7 +51,6 @@ type
     round_robin: Target;
     request_credits: array [Target] of 0..REQUEST_CREDITS;
     request: Register;
-    send_queue: Queue;
     data_credits: 0..DATA_CREDITS;
     data: Register;
     ack: Register;
@@ -229,6 +229,21 @@ begin
   end;
 end;
 
+-- The sent bit is set only at the edge after the pick, so the entry in the
+-- data register must be held out of the next pick or its beat goes twice.
+function waiting_to_send(now: Pipeline; e: Entry): boolean;
+begin
+  if !now.live[e] then
+    return false;
+  end;
+  if LAST_PICK_HELD_OUT & now.data.valid then
+    if now.data.entry = e then
+      return false;
+    end;
+  end;
+  return now.tracker[e].has_dbid & !now.tracker[e].data_sent;
+end;
+
 -- Response port
 
 procedure take_lane(x: Lane);
@@ -240,7 +255,6 @@ begin
     if lane_dbid(x) then
       assert !pipe.tracker[e].has_dbid "second DBID";
       pipe.tracker[e].has_dbid := true;
-      push(pipe.send_queue, e);
     end;
     if lane_comp(x) then
       assert !pipe.tracker[e].has_comp "second Comp";
@@ -274,14 +288,20 @@ begin
     pipe.tracker[now.data.entry].data_sent := true;
   end;
 
-  -- data send, one beat per data credit
+  -- data send, oldest first from the retire pointer
   pipe.data.valid := false;
   undefine pipe.data.entry;
-  if now.send_queue.count > 0 & now.data_credits > 0 then
-    pipe.data.valid := true;
-    pipe.data.entry := now.send_queue.slot[0];
-    pipe.data_credits := pipe.data_credits - 1;
-    pop(pipe.send_queue);
+  if now.data_credits > 0 then
+    found := false;
+    for i: 0..ENTRY_COUNT - 1 do
+      e := (now.retire_pointer + i) % ENTRY_COUNT;
+      if !found & waiting_to_send(now, e) then
+        found := true;
+        pipe.data.valid := true;
+        pipe.data.entry := e;
+        pipe.data_credits := pipe.data_credits - 1;
+      end;
+    end;
   end;
 
   -- responses, lane 0 first
@@ -377,7 +397,8 @@ begin
     end;
   end;
 
-  -- the line from cycle 5 bypasses an empty queue that has a credit
+  -- The line from cycle 5 bypasses an empty queue that has a credit. A bypass
+  -- leaves the round-robin pointer where the last queue pick put it.
   if now.stage6.valid then
     e := now.stage6.entry;
     q := now.tracker[e].target;
@@ -386,7 +407,6 @@ begin
       pipe.request.entry := e;
       pipe.tracker[e].issued := true;
       pipe.request_credits[q] := pipe.request_credits[q] - 1;
-      pipe.round_robin := (q + 1) % TARGET_COUNT;
     else
       push(pipe.issue_queue[q], e);
     end;
@@ -456,7 +476,6 @@ begin
   end;
   pipe.round_robin := 0;
   pipe.request.valid := false;
-  pipe.send_queue.count := 0;
   pipe.data_credits := DATA_CREDITS;
   pipe.data.valid := false;
   pipe.ack.valid := false;
@@ -517,14 +536,11 @@ invariant "a checked line waits in one place until issued"
     -> places(e) = 1
   end;
 
-invariant "data-send queue holds lines with a DBID and no data sent"
-  forall i: Entry do
-    i < pipe.send_queue.count
-    -> (pipe.live[pipe.send_queue.slot[i]]
-        & pipe.tracker[pipe.send_queue.slot[i]].has_dbid
-        & !pipe.tracker[pipe.send_queue.slot[i]].data_sent
-        & !(pipe.data.valid & pipe.data.entry = pipe.send_queue.slot[i]))
-  end;
+invariant "the data register holds a line with a DBID and no data sent"
+  pipe.data.valid
+  -> (pipe.live[pipe.data.entry]
+      & pipe.tracker[pipe.data.entry].has_dbid
+      & !pipe.tracker[pipe.data.entry].data_sent);
 
 invariant "request credits are conserved"
   forall t: Target do
