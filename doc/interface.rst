@@ -365,8 +365,9 @@ after the core leaves reset.
 
 After the release, ``tlp_ready`` rises within six ``clk_core`` cycles, and a
 beat offered from the first cycle is taken once it does. ``mesh_link_up``
-rises 16 cycles after the core logic leaves reset, which is the 19th
-``clk_core`` rising edge after the first edge that samples ``rst_core_n`` high.
+rises 16 cycles after the core logic leaves reset. Counting as edge 1 the
+first ``clk_core`` rising edge that samples ``rst_core_n`` high, it is high
+after edge 19.
 
 APB reset
 ~~~~~~~~~

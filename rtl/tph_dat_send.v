@@ -187,7 +187,7 @@ module tph_dat_send #(
         if (reset) begin
             credit_return <= 1'b0;
         end else begin
-            credit_return <= mesh_dat_crd;
+            credit_return <= mesh_dat_crd & link_up;
         end
     end
 

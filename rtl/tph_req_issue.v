@@ -57,13 +57,15 @@ module tph_req_issue (
     end
 
     // Credit returns beside the pins
+    // A pulse in a cycle with the link down is dropped here, since the count
+    // only sees it one edge later, when the link may already be up.
     reg [3:0] credit_return;
 
     always @(posedge clk) begin
         if (reset) begin
             credit_return <= 4'd0;
         end else begin
-            credit_return <= mesh_req_crd;
+            credit_return <= mesh_req_crd & {4{mesh_link_up}};
         end
     end
 
