@@ -52,7 +52,7 @@
     "files": ["macros/fakeram7_256x32.v", "macros/fakeregfile_128x64.v", "tb/tph_ref_model.sv", "tb/tb_beamish_tph.sv"],
     "inc": [],
     "data": [],
-    "seconds": 8,
+    "seconds": 9,
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",

@@ -1,19 +1,27 @@
 // Self-checking testbench of beamish_tph
 //
-// Design-review findings and the checks that cover them:
+// Design-review findings and model counterexamples, and the checks that cover them:
 //
-//   finding  check                    run
-//   R1       latency_limit            workload, apb_traffic, shapes, hazards
-//   R2, R3   line_rate                workload
-//   R4       core_reset_outstanding   core_reset
-//   R5       reset_quiet_ports        core_reset, both_reset, apb_reset
-//   R6       default_target_kept      apb_reset
-//   R7       full_line_opcode         every run
-//   R8       random_address_rate      random_addr
-//   R8       aliasing_streams         hazards
-//   -        orphan_after_reset       core_reset
-//   -        latency_after_full       apb_traffic
-//   -        dropped_tlps_no_entry    shapes
+//   finding                              check                        run
+//   R1                                   latency_limit                workload, apb_traffic, shapes, hazards
+//   R2, R3                               line_rate                    workload
+//   R4                                   core_reset_outstanding       core_reset
+//   R5                                   reset_quiet_ports            core_reset, both_reset, apb_reset
+//   R6                                   default_target_kept          apb_reset
+//   R7                                   full_line_opcode             every run
+//   R8                                   random_address_rate          random_addr
+//   R8                                   aliasing_streams             hazards
+//   model_crossing_writes_holding_home   crossing_writes              stale
+//   model_same_line_collision            same_line_collision          hazards
+//   model_same_line_back_to_back         same_line_back_to_back       hazards
+//   model_full_tracker_check_pointer     full_tracker_check_pointer   hazards
+//   model_short_link_low                 short_link_low               core_reset
+//   model_responses_while_link_down      responses_while_link_down    core_reset
+//   -                                    data_order, data_port_idle   every run
+//   -                                    stale_before_request         stale
+//   -                                    orphan_after_reset           core_reset
+//   -                                    latency_after_full           apb_traffic
+//   -                                    dropped_tlps_no_entry        shapes
 `timescale 1ns/1ps
 
 module tb_beamish_tph;
@@ -114,12 +122,16 @@ module tb_beamish_tph;
     .apb_pslverr         (apb_pslverr)
   );
 
-  // Timing taken from the specification. Edges count from the release of rst_core_n: tlp_ready must be up
-  // by the sixth, so it is seen before the seventh, and mesh_link_up rises at the nineteenth, which is two
-  // synchronizer edges, one edge for the core logic and then 16 cycles.
+  // Edges are counted with the first one that samples rst_core_n high as the first. tlp_ready must be up
+  // by the sixth, so it is seen before the seventh. mesh_link_up rises at the nineteenth, which is two
+  // synchronizer edges, the edge at which the core reset falls, and then 16 cycles.
   localparam int READY_EDGE_LIMIT = 7;
   localparam int LINK_UP_EDGE = 19;
   localparam int LATENCY_LIMIT = 9;
+
+  // A DBID or a data credit at the pins in cycle r reaches the oldest-first search in r + 2, and the
+  // beat that it picks is at the pins in r + 4, as the specification's entry-count loop counts it.
+  localparam int DATA_LAG = 4;
   localparam int FIXED_ROUND_TRIP = TRACKER_DEPTH - 17;
   localparam int APB_TIMEOUT = 64;
   localparam int ACK_TIMEOUT = 48;
@@ -145,6 +157,7 @@ module tb_beamish_tph;
   bit core_quiet = 1'b0;
   bit core_recovering = 1'b0;
   bit ready_seen = 1'b0;
+  longint link_up_edge = 0;
   int core_resets = 0;
   realtime core_fall_time = 0.0;
   realtime core_rise_time = 0.0;
@@ -244,18 +257,28 @@ module tb_beamish_tph;
   int hazard_pending = 0;
   int requested_open = 0;
 
-  bit txn_busy[TRACKER_DEPTH];
-  longint txn_line[TRACKER_DEPTH];
-  bit txn_dbid[TRACKER_DEPTH];
-  bit txn_comp[TRACKER_DEPTH];
-  bit txn_data[TRACKER_DEPTH];
-  longint txn_req_edge[TRACKER_DEPTH];
-  longint txn_dbid_edge[TRACKER_DEPTH];
-  longint txn_comp_edge[TRACKER_DEPTH];
-  longint txn_data_edge[TRACKER_DEPTH];
-  longint txn_free_edge[TRACKER_DEPTH];
-  bit [1:0] txn_opcode[TRACKER_DEPTH];
-  int data_fifo[$];
+  bit txn_busy[TXNID_COUNT];
+  longint txn_line[TXNID_COUNT];
+  bit txn_dbid[TXNID_COUNT];
+  bit txn_comp[TXNID_COUNT];
+  bit txn_data[TXNID_COUNT];
+  longint txn_req_edge[TXNID_COUNT];
+  longint txn_dbid_edge[TXNID_COUNT];
+  longint txn_comp_edge[TXNID_COUNT];
+  longint txn_data_edge[TXNID_COUNT];
+  longint txn_free_edge[TXNID_COUNT];
+  bit [1:0] txn_opcode[TXNID_COUNT];
+  longint dat_crd_recent[$];
+  longint dat_crd_usable = 0;
+  longint dat_beats = 0;
+
+  // Per-line events, by line serial, for the directed cases
+  longint seen_accept[longint];
+  longint seen_request[longint];
+  int seen_txnid[longint];
+  longint seen_data[longint];
+  longint seen_ack[longint];
+  bit seen_answered[longint];
 
   longint exp_stale = 0;
   longint hold_lo = 0;
@@ -317,6 +340,14 @@ module tb_beamish_tph;
   int stale_pair_pct = 0;
   bit stale_pause = 1'b0;
   bit stale_flood = 1'b0;
+
+  // Directed cases answer and grant by hand
+  bit manual_responses = 1'b0;
+  bit manual_credits = 1'b0;
+  int manual_used_req[4];
+  int manual_used_dat = 0;
+  bit link_down_noise = 1'b0;
+  int link_down_txnid = 0;
 
   // ---------------------------------------------------------------------------
   // TLP driver state
@@ -418,8 +449,10 @@ module tb_beamish_tph;
     live_by_sig.delete();
     sig_last_ack.delete();
     tlps.delete();
-    data_fifo.delete();
-    for (int i = 0; i < TRACKER_DEPTH; i++) begin
+    dat_crd_recent.delete();
+    dat_crd_usable = 0;
+    dat_beats = 0;
+    for (int i = 0; i < TXNID_COUNT; i++) begin
       txn_busy[i] = 1'b0;
       txn_dbid[i] = 1'b0;
       txn_comp[i] = 1'b0;
@@ -504,13 +537,42 @@ module tb_beamish_tph;
     txn_busy[id] = 1'b0;
     txn_free_edge[id] = edge_n;
     requested_open--;
+    seen_ack[idx] = edge_n;
     lines.delete(idx);
     lines_acked++;
   endfunction
 
+  // Oldest transaction whose DBID the search can have seen, or -1
+  function automatic int oldest_data_waiting();
+    int oldest;
+    oldest = -1;
+    for (int i = 0; i < TXNID_COUNT; i++)
+      if (txn_busy[i] && txn_dbid[i] && !txn_data[i] && txn_dbid_edge[i] <= edge_n - DATA_LAG)
+        if (oldest < 0 || txn_line[i] < txn_line[oldest])
+          oldest = i;
+    return oldest;
+  endfunction
+
+  // Credits that the search can have used, less the beats that it has already picked
+  function automatic void check_data_port_busy();
+    int oldest;
+    while (dat_crd_recent.size() > 0 && dat_crd_recent[0] <= edge_n - DATA_LAG) begin
+      void'(dat_crd_recent.pop_front());
+      dat_crd_usable++;
+    end
+    if (mesh_dat_valid || dat_crd_usable <= dat_beats)
+      return;
+    oldest = oldest_data_waiting();
+    if (oldest >= 0)
+      fail($sformatf("data_port_idle: no data beat with a data credit held and txnid %0d waiting since its DBID in cycle %0d",
+                     oldest, txn_dbid_edge[oldest]));
+  endfunction
+
   function automatic void process_data();
     int id;
+    int oldest;
     sb_line_t l;
+    check_data_port_busy();
     if (!mesh_dat_valid)
       return;
     last_progress = edge_n;
@@ -520,11 +582,15 @@ module tb_beamish_tph;
     if (held_dat <= 0)
       fail($sformatf("data for txnid %0d sent without a data credit", id));
     held_dat--;
-    if (data_fifo.size() == 0)
+    if (!txn_busy[id] || !txn_dbid[id])
       fail($sformatf("data for txnid %0d sent with no DBID waiting", id));
-    if (data_fifo[0] != id)
-      fail($sformatf("data for txnid %0d out of DBID order, txnid %0d got its DBID first", id, data_fifo[0]));
-    void'(data_fifo.pop_front());
+    if (txn_data[id])
+      fail($sformatf("data for txnid %0d sent twice", id));
+    oldest = oldest_data_waiting();
+    if (oldest >= 0 && txn_line[oldest] < txn_line[id])
+      fail($sformatf("data_order: data for txnid %0d while the older txnid %0d has had its DBID since cycle %0d",
+                     id, oldest, txn_dbid_edge[oldest]));
+    dat_beats++;
     l = lines[txn_line[id]];
     if (mesh_dat_be !== l.be)
       fail($sformatf("txnid %0d line %h byte enables %h, expected %h", id, l.addr, mesh_dat_be, l.be));
@@ -533,6 +599,7 @@ module tb_beamish_tph;
     full_line_opcode : assert (txn_opcode[id][0] == (&mesh_dat_be))
     else $error("full-line opcode %0d sent for txnid %0d with byte enables %h", txn_opcode[id], id, mesh_dat_be);
     txn_data[id] = 1'b1;
+    seen_data[txn_line[id]] = edge_n;
     txn_data_edge[id] = edge_n;
     fabric_on_data();
   endfunction
@@ -601,6 +668,8 @@ module tb_beamish_tph;
     last_req_idx[t] = idx;
 
     lines[idx].requested = 1'b1;
+    seen_request[idx] = edge_n;
+    seen_txnid[idx] = id;
     lines[idx].txnid = id;
     lines[idx].req_edge = edge_n;
     lines[idx].opcode = mesh_req_opcode;
@@ -654,7 +723,6 @@ module tb_beamish_tph;
     if (op[0]) begin
       txn_dbid[id] = 1'b1;
       txn_dbid_edge[id] = edge_n;
-      data_fifo.push_back(id);
     end
     if (op[1]) begin
       txn_comp[id] = 1'b1;
@@ -670,8 +738,10 @@ module tb_beamish_tph;
     for (int t = 0; t < 4; t++)
       if (mesh_req_crd[t])
         held_req[t]++;
-    if (mesh_dat_crd)
+    if (mesh_dat_crd) begin
       held_dat++;
+      dat_crd_recent.push_back(edge_n);
+    end
   endfunction
 
   function automatic void add_line(line_t ml);
@@ -698,6 +768,7 @@ module tb_beamish_tph;
     end
     idx = line_serial++;
     lines[idx] = l;
+    seen_accept[idx] = edge_n;
     posted.push_back(idx);
     unreq_by_addr[l.addr].push_back(idx);
     live_by_sig[l.sig].push_back(idx);
@@ -768,6 +839,7 @@ module tb_beamish_tph;
           if (!mesh_link_up)
             fail($sformatf("mesh_link_up still low %0d cycles after the release", LINK_UP_EDGE));
           core_recovering = 1'b0;
+          link_up_edge = edge_n;
         end
       end else if (judging && !mesh_link_up) begin
         fail("mesh_link_up low outside a core reset");
@@ -833,6 +905,12 @@ module tb_beamish_tph;
     rsp_t early;
     int rt;
     int d;
+    if (manual_credits)
+      manual_used_req[t]++;
+    else
+      crd_due[t] = with_due(crd_due[t], edge_n + longint'($urandom_range(crd_ret_min, crd_ret_max)));
+    if (manual_responses)
+      return;
     rt = fixed_rt ? fab_rt : int'($urandom_range(rt_min, rt_max));
     r.id = 7'(id);
     r.lane = int'($urandom_range(0, 1));
@@ -857,11 +935,42 @@ module tb_beamish_tph;
       rsp_pending.push_back(early);
       rsp_pending.push_back(r);
     end
-    crd_due[t] = with_due(crd_due[t], edge_n + longint'($urandom_range(crd_ret_min, crd_ret_max)));
   endfunction
 
   function automatic void fabric_on_data();
-    dat_crd_due = with_due(dat_crd_due, edge_n + longint'($urandom_range(dat_ret_min, dat_ret_max)));
+    if (manual_credits)
+      manual_used_dat++;
+    else
+      dat_crd_due = with_due(dat_crd_due, edge_n + longint'($urandom_range(dat_ret_min, dat_ret_max)));
+  endfunction
+
+  function automatic void send_response(bit [1:0] op, int id, int lane, int delay);
+    rsp_t r;
+    r.due = edge_n + longint'(delay);
+    r.op = op;
+    r.id = 7'(id);
+    r.lane = lane;
+    r.prio = 1;
+    rsp_pending.push_back(r);
+  endfunction
+
+  function automatic void grant_request_credits(int t, int count);
+    for (int k = 0; k < count; k++)
+      crd_due[t] = with_due(crd_due[t], edge_n + 1);
+  endfunction
+
+  function automatic void grant_data_credits(int count);
+    for (int k = 0; k < count; k++)
+      dat_crd_due = with_due(dat_crd_due, edge_n + 1);
+  endfunction
+
+  // What a faulty mesh stop might send while the link is down: responses and every credit, each cycle
+  function automatic void drive_link_down_noise();
+    drive_lane(0, 2'($urandom_range(1, 3)), ($urandom_range(0, 1) == 1) ? 7'(link_down_txnid) : 7'($urandom()));
+    if ($urandom_range(0, 1) == 1)
+      drive_lane(1, 2'($urandom()), 7'($urandom()));
+    mesh_req_crd = 4'hF;
+    mesh_dat_crd = 1'b1;
   endfunction
 
   function automatic void drive_lane(int lane, bit [1:0] op, bit [6:0] id);
@@ -884,14 +993,14 @@ module tb_beamish_tph;
     kind = int'($urandom_range(0, 3));
     case (kind)
       0: begin
-        drive_lane(lane, 2'd0, 7'($urandom_range(0, TRACKER_DEPTH - 1)));
+        drive_lane(lane, 2'd0, 7'($urandom_range(0, TXNID_COUNT - 1)));
       end
       1: begin
         // Only with nothing waiting for a txnid, so that no request can be on its way
         if (posted.size() != requested_open)
           return;
         for (tries = 0; tries < 8; tries++) begin
-          id = int'($urandom_range(0, TRACKER_DEPTH - 1));
+          id = int'($urandom_range(0, TXNID_COUNT - 1));
           if (!txn_busy[id] && next - txn_free_edge[id] > 3) begin
             drive_lane(lane, 2'($urandom_range(1, 3)), 7'(id));
             return;
@@ -900,7 +1009,7 @@ module tb_beamish_tph;
       end
       default: begin
         for (tries = 0; tries < 8; tries++) begin
-          id = int'($urandom_range(0, TRACKER_DEPTH - 1));
+          id = int'($urandom_range(0, TXNID_COUNT - 1));
           if (txn_busy[id] && kind == 2 && txn_dbid[id]) begin
             drive_lane(lane, RSP_DBID, 7'(id));
             return;
@@ -930,6 +1039,8 @@ module tb_beamish_tph;
     mesh_dat_crd = 1'b0;
     if (!judging || core_quiet || !mesh_link_up) begin
       fabric_up = 1'b0;
+      if (judging && link_down_noise)
+        drive_link_down_noise();
       return;
     end
     next = edge_n + 1;
@@ -943,7 +1054,13 @@ module tb_beamish_tph;
         for (int k = 0; k < init_req_credits; k++)
           crd_due[t].push_back(next + 1);
       end
+      for (int t = 0; t < 4; t++)
+        manual_used_req[t] = 0;
+      manual_used_dat = 0;
       held_dat = 0;
+      dat_crd_recent.delete();
+      dat_crd_usable = 0;
+      dat_beats = 0;
       dat_crd_due.delete();
       for (int k = 0; k < init_dat_credits; k++)
         dat_crd_due.push_back(next + 1);
@@ -1079,8 +1196,11 @@ module tb_beamish_tph;
   endfunction
 
   // Core state as the APB side must see it over a whole access
+  // The APB side may still see the core in reset for 3 clk_apb cycles after the core logic leaves it,
+  // which is at most three clk_core edges after the release.
   function automatic int core_state_for_apb(realtime t_start, realtime t_end);
-    if (rst_core_n && core_rise_time < t_start - 4.5 * apb_period && !core_quiet && core_fall_time < core_rise_time)
+    if (rst_core_n && !core_quiet && core_fall_time < core_rise_time && core_rise_time < t_start
+        && t_end > core_rise_time + 3.0 * core_period + 3.0 * apb_period)
       return 1;
     if (!rst_core_n && core_fall_time < t_start - 4.0 * apb_period)
       return 0;
@@ -1757,6 +1877,438 @@ module tb_beamish_tph;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Directed cases from the protocol models' counterexamples
+  // ---------------------------------------------------------------------------
+
+  longint directed_first = 0;
+  int saved_stale_pct = 0;
+  int saved_stale_pair_pct = 0;
+  int saved_req_credits = 0;
+  int saved_dat_credits = 0;
+
+  task automatic begin_directed(string name);
+    wait_quiet(20000);
+    check_name = name;
+    saved_stale_pct = stale_pct;
+    saved_stale_pair_pct = stale_pair_pct;
+    saved_req_credits = init_req_credits;
+    saved_dat_credits = init_dat_credits;
+    stale_pct = 0;
+    stale_pair_pct = 0;
+    manual_responses = 1'b1;
+  endtask
+
+  task automatic end_directed();
+    wait_quiet(20000);
+    manual_responses = 1'b0;
+    if (manual_credits) begin
+      manual_credits = 1'b0;
+      for (int t = 0; t < 4; t++) begin
+        grant_request_credits(t, manual_used_req[t]);
+        manual_used_req[t] = 0;
+      end
+      grant_data_credits(manual_used_dat);
+      manual_used_dat = 0;
+    end
+    stale_pct = saved_stale_pct;
+    stale_pair_pct = saved_stale_pair_pct;
+    init_req_credits = saved_req_credits;
+    init_dat_credits = saved_dat_credits;
+    $display("%s: done", check_name);
+  endtask
+
+  task automatic program_entry(int index, int target);
+    apb_write(13'(index << 2), {27'd0, 2'd0, 2'(target), 1'b0});
+  endtask
+
+  function automatic void push_line(bit [63:0] addr, bit th, int index, int gap);
+    push_tlp(mem_write(addr, 16, 4'hF, 4'hF, th, index), gap);
+  endfunction
+
+  task automatic await_request(longint serial, int limit, output int id);
+    longint start;
+    start = edge_n;
+    while (!seen_request.exists(serial)) begin
+      @(posedge clk_core);
+      if (edge_n - start > limit)
+        fail($sformatf("line %0d of the case not requested within %0d cycles", serial - directed_first, limit));
+    end
+    id = seen_txnid[serial];
+  endtask
+
+  task automatic await_data(longint serial, int limit);
+    longint start;
+    start = edge_n;
+    while (!seen_data.exists(serial)) begin
+      @(posedge clk_core);
+      if (edge_n - start > limit)
+        fail($sformatf("no data for line %0d of the case within %0d cycles", serial - directed_first, limit));
+    end
+  endtask
+
+  task automatic await_ack(longint serial, int limit);
+    longint start;
+    start = edge_n;
+    while (!seen_ack.exists(serial)) begin
+      @(posedge clk_core);
+      if (edge_n - start > limit)
+        fail($sformatf("no acknowledgment for line %0d of the case within %0d cycles", serial - directed_first, limit));
+    end
+  endtask
+
+  function automatic void answer(longint serial, int lane, int delay);
+    send_response(RSP_COMPDBID, seen_txnid[serial], lane, delay);
+    seen_answered[serial] = 1'b1;
+  endfunction
+
+  function automatic void check_latency(longint serial);
+    if (seen_request[serial] - seen_accept[serial] > LATENCY_LIMIT)
+      fail($sformatf("line %0d of the case requested %0d cycles after its beat", serial - directed_first,
+                     seen_request[serial] - seen_accept[serial]));
+  endfunction
+
+  function automatic int count_requested(longint first, int count);
+    int n;
+    n = 0;
+    for (longint k = first; k < first + count; k++)
+      if (seen_request.exists(k))
+        n++;
+    return n;
+  endfunction
+
+  // CompDBID for every requested line of the case, in random order and two a cycle, until all are acknowledged
+  task automatic answer_all(longint first, int count, int limit);
+    longint start;
+    longint waiting[$];
+    bit done;
+    start = edge_n;
+    forever begin
+      done = 1'b1;
+      waiting.delete();
+      for (longint k = first; k < first + count; k++) begin
+        if (!seen_ack.exists(k))
+          done = 1'b0;
+        if (seen_request.exists(k) && !seen_answered.exists(k))
+          waiting.push_back(k);
+      end
+      if (done)
+        break;
+      waiting.shuffle();
+      foreach (waiting[i])
+        answer(waiting[i], i % 2, 1 + i / 2);
+      @(posedge clk_core);
+      if (edge_n - start > limit)
+        fail($sformatf("the case's lines were not all acknowledged within %0d cycles", limit));
+    end
+  endtask
+
+  // A younger write that completes first waits for the older one's acknowledgment
+  task automatic case_crossing_writes();
+    bit [63:0] line_a;
+    int id_a;
+    int id_b;
+    begin_directed("crossing_writes");
+    program_entry(4, 0);
+    program_entry(8, 1);
+    line_a = random_line_base(1'($urandom()));
+    directed_first = line_serial;
+    push_line(line_a, 1'b1, 4, 0);
+    push_line(line_a + 64'h40, 1'b1, 8, 0);
+    await_request(directed_first, 60, id_a);
+    await_request(directed_first + 1, 60, id_b);
+
+    // The home of line A is busy: only line B is answered
+    send_response(RSP_DBID, id_b, 1, 1);
+    send_response(RSP_COMP, id_b, 0, 2);
+    seen_answered[directed_first + 1] = 1'b1;
+    await_data(directed_first + 1, 60);
+    wait_core(40);
+    if (seen_ack.exists(directed_first) || seen_ack.exists(directed_first + 1))
+      fail("crossing_writes: acknowledgment sent while the oldest write has no response");
+
+    answer(directed_first, 0, 1);
+    await_ack(directed_first + 1, 100);
+    if (!seen_ack.exists(directed_first) || seen_ack[directed_first] >= seen_ack[directed_first + 1])
+      fail("crossing_writes: the younger write was acknowledged first");
+    end_directed();
+  endtask
+
+  // A younger same-line write of another target waits for the older one's acknowledgment
+  task automatic case_same_line_collision();
+    bit [63:0] line_a;
+    bit [31:0] value;
+    int id;
+    begin_directed("same_line_collision");
+    program_entry(4, 1);
+    program_entry(8, 0);
+    line_a = random_line_base(1'($urandom()));
+    directed_first = line_serial;
+    push_line(line_a, 1'b1, 4, 0);
+    push_line(line_a + 64'h40, 1'b1, 8, 0);
+    push_line(line_a, 1'b1, 8, 0);
+    await_request(directed_first, 60, id);
+    await_request(directed_first + 1, 60, id);
+    check_latency(directed_first);
+    check_latency(directed_first + 1);
+
+    wait_core(20);
+    apb_read(ADDR_HAZARD, value);
+    if (value[15:0] != 16'd1)
+      fail($sformatf("same_line_collision: HAZARD_HOLD_COUNT %0d with one line held, expected 1", value[15:0]));
+    if (seen_request.exists(directed_first + 2))
+      fail("same_line_collision: the younger write was requested before the older one was answered");
+
+    answer(directed_first, 0, 1);
+    answer(directed_first + 1, 1, 1);
+    await_request(directed_first + 2, 200, id);
+    if (!seen_ack.exists(directed_first) || seen_request[directed_first + 2] <= seen_ack[directed_first])
+      fail("same_line_collision: the younger write was requested before the older one's acknowledgment");
+    answer(directed_first + 2, 0, 1);
+    await_ack(directed_first + 2, 200);
+    if (seen_ack[directed_first + 1] <= seen_ack[directed_first] || seen_ack[directed_first + 2] <= seen_ack[directed_first + 1])
+      fail("same_line_collision: acknowledgments out of allocation order");
+    end_directed();
+  endtask
+
+  // Three writes to one line in consecutive cycles: the second and third hold at the check
+  task automatic case_same_line_back_to_back();
+    bit [63:0] line_a;
+    int id;
+    begin_directed("same_line_back_to_back");
+    program_entry(4, 0);
+    program_entry(8, 1);
+    line_a = random_line_base(1'($urandom()));
+    directed_first = line_serial;
+    push_line(line_a, 1'b1, 4, 0);
+    push_line(line_a, 1'b1, 8, 0);
+    push_line(line_a, 1'b1, 4, 0);
+    await_request(directed_first, 60, id);
+    check_latency(directed_first);
+    if (!seen_accept.exists(directed_first + 2) || seen_accept[directed_first + 1] != seen_accept[directed_first] + 1
+        || seen_accept[directed_first + 2] != seen_accept[directed_first] + 2)
+      fail("bench error: the three writes were not taken in consecutive cycles");
+
+    while (edge_n < seen_accept[directed_first] + 12)
+      @(posedge clk_core);
+    if (seen_request.exists(directed_first + 1) || seen_request.exists(directed_first + 2))
+      fail("same_line_back_to_back: a younger write to the line was requested before the first was answered");
+
+    answer(directed_first, 0, 1);
+    await_request(directed_first + 1, 200, id);
+    if (seen_request.exists(directed_first + 2))
+      fail("same_line_back_to_back: the third write was requested with the second unanswered");
+    answer(directed_first + 1, 1, 1);
+    await_request(directed_first + 2, 200, id);
+    if (seen_request[directed_first + 2] <= seen_ack[directed_first + 1])
+      fail("same_line_back_to_back: the third write was requested before the second's acknowledgment");
+    answer(directed_first + 2, 0, 1);
+    await_ack(directed_first + 2, 200);
+    end_directed();
+  endtask
+
+  // Distinct lines until the tracker is full, held unanswered, then answered in random order
+  task automatic case_full_tracker();
+    bit [63:0] base;
+    bit [31:0] value;
+    int count;
+    int requested;
+    longint quiet_since;
+    longint start;
+    begin_directed("full_tracker_check_pointer");
+    base = random_line_base(1'($urandom())) & ~64'h1FFF;
+    count = TXNID_COUNT + 8;
+    directed_first = line_serial;
+    for (int k = 0; k < count; k++)
+      push_write(base + 64'(64 * k), 16, 1'b0, 50, 0);
+
+    // Requests stop once every entry is in use
+    start = edge_n;
+    quiet_since = edge_n;
+    requested = 0;
+    while (edge_n - quiet_since < 100) begin
+      @(posedge clk_core);
+      if (count_requested(directed_first, count) != requested) begin
+        requested = count_requested(directed_first, count);
+        quiet_since = edge_n;
+      end
+      if (edge_n - start > 5000)
+        fail("bench error: requests did not settle with the tracker full");
+    end
+    if (requested < TRACKER_DEPTH)
+      fail($sformatf("full_tracker_check_pointer: %0d lines requested and then none for 100 cycles, with %0d entries",
+                     requested, TRACKER_DEPTH));
+    $display("full tracker: %0d of %0d lines requested, then none for 100 cycles", requested, count);
+    apb_read(ADDR_HAZARD, value);
+    if (value[15:0] != 16'd0)
+      fail($sformatf("full_tracker_check_pointer: HAZARD_HOLD_COUNT %0d with distinct lines", value[15:0]));
+    if (count_requested(directed_first, count) != requested)
+      fail("full_tracker_check_pointer: a line was requested with the tracker full and nothing answered");
+
+    answer_all(directed_first, count, 20000);
+    end_directed();
+  endtask
+
+  // A stale DBID for a transaction dropped by a core reset
+  task automatic case_short_link_low();
+    bit [31:0] value;
+    int id_a;
+    int id_b;
+    begin_directed("short_link_low");
+    init_req_credits = 1;
+    init_dat_credits = 1;
+    manual_credits = 1'b1;
+    pulse_core_reset(min_reset_ns());
+    wait_link_up();
+    directed_first = line_serial;
+    push_line(random_line_base(1'($urandom())), 1'b0, 0, 0);
+    await_request(directed_first, 60, id_a);
+    wait_core(10);
+
+    random_phase();
+    pulse_core_reset(min_reset_ns());
+    wait_link_up();
+    send_response(RSP_DBID, id_a, 0, 1);
+    wait_core(8);
+    apb_read(ADDR_STALE, value);
+    if (exp_stale != 1)
+      fail("bench error: the DBID for the dropped transaction was not judged stale");
+    if (value[15:0] != 16'd1)
+      fail($sformatf("short_link_low: STALE_RESPONSE_COUNT %0d after a DBID for a dropped transaction", value[15:0]));
+
+    directed_first = line_serial;
+    push_line(random_line_base(1'($urandom())), 1'b0, 0, 0);
+    await_request(directed_first, 60, id_b);
+    $display("short_link_low: dropped txnid %0d, new line txnid %0d", id_a, id_b);
+    answer(directed_first, 0, 1);
+    await_ack(directed_first, 100);
+    end_directed();
+  endtask
+
+  // Responses and credits while mesh_link_up is low are ignored and not counted
+  task automatic case_responses_while_link_down();
+    bit [31:0] value;
+    int id;
+    begin_directed("responses_while_link_down");
+    init_req_credits = 1;
+    init_dat_credits = 1;
+    manual_credits = 1'b1;
+    pulse_core_reset(min_reset_ns());
+    wait_link_up();
+    directed_first = line_serial;
+    push_line(random_line_base(1'($urandom())), 1'b0, 0, 0);
+    await_request(directed_first, 60, id);
+    wait_core(6);
+
+    link_down_txnid = id;
+    link_down_noise = 1'b1;
+    random_phase();
+    pulse_core_reset(min_reset_ns());
+    directed_first = line_serial;
+    push_line(random_line_base(1'($urandom())), 1'b0, 0, 0);
+    wait_link_up();
+    link_down_noise = 1'b0;
+    if (!seen_accept.exists(directed_first) || seen_accept[directed_first] >= link_up_edge)
+      fail("bench error: the write was not taken while mesh_link_up was low");
+    apb_read(ADDR_STALE, value);
+    if (value[15:0] != 16'd0)
+      fail($sformatf("responses_while_link_down: STALE_RESPONSE_COUNT %0d after responses with the link down", value[15:0]));
+
+    // One credit for target 0: the second write waits for it
+    await_request(directed_first, 60, id);
+    push_line(random_line_base(1'($urandom())), 1'b0, 0, 0);
+    wait_core(40);
+    if (seen_request.exists(directed_first + 1))
+      fail("responses_while_link_down: second request to target 0 with one credit granted");
+    answer(directed_first, 0, 1);
+    await_ack(directed_first, 100);
+
+    // The one data credit went with the first write's data
+    grant_request_credits(0, 1);
+    await_request(directed_first + 1, 60, id);
+    answer(directed_first + 1, 0, 1);
+    wait_core(40);
+    if (seen_data.exists(directed_first + 1))
+      fail("responses_while_link_down: data sent after the one data credit was used");
+    grant_data_credits(1);
+    await_ack(directed_first + 1, 100);
+    end_directed();
+  endtask
+
+  // Responses for entries that are allocated but not requested yet are stale. Lines alternate between a
+  // target without credits and one with plenty, so that every waiting entry sees a neighbour issued after
+  // its own allocation. With no credit and no response returned for 50 cycles nothing more can be
+  // requested, so every ID without a request is safe to hit.
+  task automatic case_stale_before_request();
+    bit [63:0] base;
+    bit [31:0] value;
+    int count;
+    int requested;
+    int sent;
+    int starved;
+    longint quiet_since;
+    longint start;
+    longint stale_before;
+    begin_directed("stale_before_request");
+    program_entry(4, 0);
+    program_entry(8, 1);
+    count = TXNID_COUNT + 8;
+    for (int round = 0; round < 2; round++) begin
+      init_req_credits = 2;
+      init_dat_credits = 4;
+      manual_credits = 1'b1;
+      pulse_core_reset(min_reset_ns());
+      wait_link_up();
+      starved = round;
+      grant_request_credits(1 - starved, count);
+      base = random_line_base(1'($urandom())) & ~64'h1FFF;
+      directed_first = line_serial;
+      for (int k = 0; k < count; k++)
+        push_line(base + 64'(64 * k), 1'b1, (k % 2 == 0) ? 4 : 8, 0);
+
+      start = edge_n;
+      quiet_since = edge_n;
+      requested = 0;
+      while (edge_n - quiet_since < 50) begin
+        @(posedge clk_core);
+        if (count_requested(directed_first, count) != requested) begin
+          requested = count_requested(directed_first, count);
+          quiet_since = edge_n;
+        end
+        if (edge_n - start > 5000)
+          fail("bench error: requests did not settle without credits");
+      end
+
+      // Each response kind for every ID with no request outstanding
+      stale_before = exp_stale;
+      sent = 0;
+      for (int id = 0; id < TXNID_COUNT; id++) begin
+        if (!txn_busy[id]) begin
+          send_response(2'(1 + sent % 3), id, sent % 2, 1 + sent / 2);
+          sent++;
+        end
+      end
+      wait_core(sent / 2 + 8);
+      if (exp_stale - stale_before != longint'(sent))
+        fail("bench error: a response for an ID without a request was not judged stale");
+      if (count_requested(directed_first, count) != requested)
+        fail("stale_before_request: a line was requested with no credit returned");
+      apb_read(ADDR_STALE, value);
+      if (longint'(value[15:0]) != exp_stale)
+        fail($sformatf("stale_before_request: STALE_RESPONSE_COUNT %0d after %0d responses for IDs with no request",
+                       value[15:0], sent));
+      $display("stale before request: %0d lines requested, %0d stale responses", requested, sent);
+
+      manual_credits = 1'b0;
+      grant_request_credits(starved, count);
+      grant_data_credits(16);
+      answer_all(directed_first, count, 40000);
+      wait_quiet(20000);
+      check_counters("stale before request");
+    end
+    end_directed();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Runs
   // ---------------------------------------------------------------------------
 
@@ -1956,6 +2508,14 @@ module tb_beamish_tph;
     for (int k = 0; k < 200; k++)
       push_write(base + 64'(64 * k), 16, 1'b0, 50, 0);
     hazard_case("sequential stream", 0);
+
+    // Counterexamples of the protocol models
+    case_same_line_collision();
+    hazard_case("same-line collision", 1);
+    case_same_line_back_to_back();
+    hazard_case("same line back to back", 2);
+    case_full_tracker();
+    hazard_case("full tracker", 0);
   endtask
 
   task automatic run_shapes();
@@ -1994,6 +2554,15 @@ module tb_beamish_tph;
     push_write(base + 64'h2000 + 64'h4, 1023, 1'b1, 60, 0);
     push_write(base + 64'h4000 + 64'h40, 1008, 1'b0, 60, 0);
     wait_quiet(20000);
+
+    // Long TLPs with idle cycles between their beats, so the open TLP is held over many cycles
+    intra_gap_max = 3;
+    base = random_line_base(1'($urandom())) & ~64'hFFF;
+    push_write(base, 1024, 1'b0, 60, 0);
+    push_write(base + 64'h2000 + 64'h8, 600, 1'b1, 60, 0);
+    push_write(base + 64'h4000, 1000, 1'b1, 60, 0);
+    wait_quiet(20000);
+    intra_gap_max = 0;
 
     // Dropped TLPs, far more than the tracker has entries
     check_name = "dropped_tlps_no_entry";
@@ -2109,6 +2678,10 @@ module tb_beamish_tph;
       check_counters($sformatf("reset at beat %0d", k));
     end
 
+    // Counterexamples of the message model
+    case_short_link_low();
+    check_counters("short link low");
+
     // Reset in each cycle of a table write
     check_name = "reset_during_access";
     for (int k = 0; k < 10; k++)
@@ -2135,6 +2708,9 @@ module tb_beamish_tph;
     first_access_after_reset();
     wait_link_up();
     readback_pool();
+
+    // Counterexample of the message model
+    case_responses_while_link_down();
   endtask
 
   task automatic run_apb_reset();
@@ -2352,6 +2928,10 @@ module tb_beamish_tph;
       push_page_write(pages, 50, int'($urandom_range(0, 2)));
     wait_quiet(20000);
     check_counters("stale when idle");
+
+    // Counterexample of the message model
+    case_crossing_writes();
+    case_stale_before_request();
   endtask
 
   initial begin
@@ -2360,13 +2940,14 @@ module tb_beamish_tph;
       held_req[t] = 0;
       last_starved[t] = 0;
       frozen_until[t] = 0;
+      manual_used_req[t] = 0;
     end
     for (int i = 0; i < 1024; i++) begin
       shadow_table[i] = 32'd0;
       table_known[i] = 1'b0;
       table_uncertain[i] = 1'b0;
     end
-    for (int i = 0; i < TRACKER_DEPTH; i++) begin
+    for (int i = 0; i < TXNID_COUNT; i++) begin
       txn_busy[i] = 1'b0;
       txn_free_edge[i] = 0;
     end

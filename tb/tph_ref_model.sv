@@ -1,7 +1,9 @@
 // Reference model of Beamish-TPH: TLP framing, drop rules, line split and steering
 package tph_ref_pkg;
 
-  localparam int TRACKER_DEPTH = 128;
+  // Must equal the RTL's default TRACKER_DEPTH
+  localparam int TRACKER_DEPTH = 120;
+  localparam int TXNID_COUNT = 128;
   localparam int MAX_TLP_DW = 1024;
 
   localparam bit [1:0] RSP_DBID = 2'd1;
