@@ -1,3 +1,3 @@
 # Die outline in um, frozen at RTL freeze
-set die_width 207.360
-set die_height 122.040
+set die_width 205.200
+set die_height 120.690

@@ -14,13 +14,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Standard-cell grid
 # M6 and M7 carry no straps and stay for signals that cross the tracker rows.
-# M8 runs at 4.8 um everywhere, which holds the pitch over the tracker rows
-# under 5 um, and the M9 straps are the block's supply pins.
+# The M5 to M8 stacks leave an M6 pad as tall as the M8 strap is wide, and M6
+# may be at most 0.64 um wide across its direction (M6.W.2, 461 markers with
+# 1.2 um straps), so M8 runs at 0.576 um on a 2.4 um pitch. That keeps the
+# same metal share and holds the pitch over the tracker rows under 5 um. The
+# M9 straps are the block's supply pins.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M8 -width 1.2 -spacing 1.2 -pitch 4.8 -offset 1.2
+add_pdn_stripe -grid core -layer M8 -width 0.576 -spacing 0.624 -pitch 2.4 -offset 0.6
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -36,6 +36,8 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     set base [regsub -all {[\[\]]} $port _]
     insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx2_ASAP7_75t_R \
         -buffer_name port_buffer_$base -net_name port_net_$base
+    # Timing repair would otherwise move loads back onto the port's net
+    $net setDoNotTouch 1
     incr port_buffers
 }
 puts "place: $port_buffers port buffers"

@@ -87,6 +87,11 @@ unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 10
 set_dont_use $delay_cells
 
+# Timing repair leaves weak rebuffers on long nets, and detailed routes run
+# longer than the global estimate, so slew and load are repaired again with
+# a margin.
+repair_design -slew_margin 20 -cap_margin 10
+
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

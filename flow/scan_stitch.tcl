@@ -170,6 +170,8 @@ close $listing
 # the functional mode, so repair would leave its fanout alone.
 set fanout 24
 set buffer_master [$db findMaster BUFx4_ASAP7_75t_L]
+set trunk_fanout 8
+set trunk_master [$db findMaster BUFx12f_ASAP7_75t_L]
 set scan_enable [[$block findBTerm scan_en] getNet]
 set loads {}
 foreach iterm [$scan_enable getITerms] {
@@ -180,6 +182,12 @@ foreach iterm [$scan_enable getITerms] {
 set level 0
 set buffers 0
 while {[llength $loads] > $fanout} {
+    # Above the leaves the buffers are spread over the die, so they get a
+    # stronger cell and fewer loads, to keep their slew inside the limit.
+    if {$level > 0} {
+        set fanout $trunk_fanout
+        set buffer_master $trunk_master
+    }
     set groups [expr {int(ceil(double([llength $loads]) / $fanout))}]
     set columns [expr {int(ceil(sqrt($groups)))}]
     set loads [lsort -integer -index 1 $loads]
