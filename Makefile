@@ -21,7 +21,7 @@ SIGNOFF_CONFIG := signoff/beamish_tph.toml
 ci: ci-function place equiv ci-early floorplan-check
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/ci/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/function
 
 ci-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/beamish_tph.def --out $(BUILD)/ci/early

@@ -12,7 +12,7 @@ source $platform_dir/setRC.tcl
 # Port buffers
 # A port that meets logic directly gets a buffer of its own, so that the pin's
 # load and the logic's drive are fixed by one known cell. Ports that end on a
-# flop, and the clocks, keep their direct connection.
+# flop's data pin, and the clocks, keep their direct connection.
 set port_buffers 0
 foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]
@@ -27,6 +27,11 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     foreach iterm [$net getITerms] {
         set master [[$iterm getInst] getMaster]
         if {![$master isSequential] && ![string match TAPCELL* [$master getName]]} {
+            set meets_logic 1
+        }
+        # A scan input counts as logic too: the flop's SI pin sits behind its
+        # own scan mux, and sign-off asks for a buffer there.
+        if {[[$iterm getMTerm] getName] eq "SI"} {
             set meets_logic 1
         }
     }
