@@ -90,8 +90,10 @@ module xcheck_tb;
     );
 
     // Control outputs
-    wire [7:0] control = {tlp_ready, mesh_req_valid, mesh_dat_valid, mesh_ack_valid,
-                          mesh_link_up, apb_pready, apb_pslverr, |scan_out};
+    // scan_out is left out: once the chains are stitched it shows the last
+    // flop of each chain, which may be a datapath flop with no reset.
+    wire [6:0] control = {tlp_ready, mesh_req_valid, mesh_dat_valid, mesh_ack_valid,
+                          mesh_link_up, apb_pready, apb_pslverr};
 
     integer checked = 0;
     integer unknown = 0;
@@ -101,7 +103,7 @@ module xcheck_tb;
     always @(posedge clk_core) begin
         if (armed_core) begin
             checked = checked + 1;
-            if ($isunknown(control[7:3]) || $isunknown(scan_out)) begin
+            if ($isunknown(control[6:2])) begin
                 unknown = unknown + 1;
                 if (unknown <= 5)
                     $display("XCHECK unknown core output at %0t: %b", $time, control);
@@ -112,7 +114,7 @@ module xcheck_tb;
     always @(posedge clk_apb) begin
         if (armed_apb) begin
             checked = checked + 1;
-            if ($isunknown(control[2:1])) begin
+            if ($isunknown(control[1:0])) begin
                 unknown = unknown + 1;
                 if (unknown <= 5)
                     $display("XCHECK unknown APB output at %0t: %b", $time, control);

@@ -37,8 +37,9 @@ that the testbench lists against these findings.
      - High
      - Count taken at the FIFO head from the exact line count, free pulses
        from the retire decision, at most 16 own cycles for the worst
-       response order. Workload at a fixed round trip of 111 at depth 128.
-     - Run ``workload`` at a round trip of 111, check ``line_rate``
+       response order. Workload at a fixed round trip of depth less 17
+       (111 at 128, 103 at the chosen depth of 120).
+     - Run ``workload`` at a round trip of 103, check ``line_rate``
        (``line_rate_pct`` at least 99.9)
    * - R3
      - With DBID and Comp apart, each line needs two responses, and one
@@ -107,16 +108,17 @@ that the testbench lists against these findings.
      - No macro power added in the limits. Grid sized for about 8 mA per
        128x64, at least two M5 straps per net per macro and M8 at 5 um pitch
        or less over the tracker rows.
-     - No run yet. The sign-off power and IR-drop check on the placed design
-       will cover it
+     - Sign-off ``power`` and ``ir`` on the routed design at the workload's
+       activity (run r04): 67 mW of macro power from Liberty, 0.41% drop
+       against 2%
    * - R10
      - M5 and M7 are vertical, so over a 33.6 um macro row only the 525 M6
        tracks run east-west, and the read data alone took 61% of them.
      - Low
      - Read data run down the channels and east through the band between
        the rows.
-     - No run yet. The M6 overflow over the rows in the router's congestion
-       report will cover it
+     - The routing stage's count of M6 use over each tracker macro (run
+       r04): at most 43%, with no global-route overflow
    * - S1
      - Two ports write lines X and Y in opposite orders. Each home holds a
        Comp until the other port acknowledges, and each port acknowledges in

@@ -17,7 +17,7 @@ Parameters
 ================= ======= =========================================================
 Parameter         Default Meaning
 ================= ======= =========================================================
-``TRACKER_DEPTH`` 128     Tracker entries, 96 to 128. Transaction IDs run from 0
+``TRACKER_DEPTH`` 120     Tracker entries, 96 to 128. Transaction IDs run from 0
                           to ``TRACKER_DEPTH`` - 1.
 ================= ======= =========================================================
 

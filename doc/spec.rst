@@ -334,9 +334,9 @@ in use equals the loop length. The unit sustains one line a cycle while the
 loop is at most ``TRACKER_DEPTH`` (*D*) cycles. We budget at most 16 of our
 own cycles in the loop, which leaves three spare for the RTL, and so the
 tolerated round trip at depth *D* is *D* - 16. At the planned depth of 128
-that is 112 cycles, and at the smallest accepted depth of 96 it is 80. The
-sustained workload runs at a fixed round trip of *D* - 17 (111 at depth 128),
-one cycle inside that figure.
+that is 112 cycles, at the chosen depth of 120 it is 104, and at the smallest
+accepted depth of 96 it is 80. The sustained workload runs at a fixed round
+trip of *D* - 17 (103 at depth 120), one cycle inside that figure.
 
 Hazard filter
 -------------
@@ -562,24 +562,26 @@ first scan-inserted netlist, and fixed at RTL freeze. The plan sized it from
 an estimate, and the first synthesis at full size then gave the real figures,
 from which the floorplan stage set the outline.
 
-======================================== =================== ===================
-Item                                     Plan estimate       First netlist
-======================================== =================== ===================
-Flops                                    14,500              14,547
-Other cells                              29,000              35,222
-Standard-cell area                       7,700 um2           8,296 um2
-``fakeregfile_128x64`` (8.36 x 33.6 um)  10, 2,809 um2       10, 2,809 um2
-``fakeram7_256x32`` (8.36 x 42.0 um)     4, 1,404 um2        4, 1,404 um2
-Taps                                                         140 um2
-Total                                    11,913 um2          12,649 um2
-======================================== =================== ===================
+======================================== =================== =================== ===================
+Item                                     Plan estimate       Depth 128, first    Depth 120, freeze
+======================================== =================== =================== ===================
+Flops                                    14,500              14,547              14,064
+Other cells                              29,000              35,222              33,888
+Standard-cell area                       7,700 um2           8,296 um2           7,998 um2
+``fakeregfile_128x64`` (8.36 x 33.6 um)  10, 2,809 um2       10, 2,809 um2       10, 2,809 um2
+``fakeram7_256x32`` (8.36 x 42.0 um)     4, 1,404 um2        4, 1,404 um2        4, 1,404 um2
+Taps                                                         140 um2             138 um2
+Total                                    11,913 um2          12,649 um2          12,349 um2
+======================================== =================== =================== ===================
 
 The standard-cell area of the netlist counts every flop at the size of its
 scan flop, since the swap follows the floorplan. The plan's 11,913 um2 at 53%
 asked for a core of 22,500 um2, about 195 um by 115 um at aspect 1.7. The
-netlist's 12,649 um2 fixed the die at 207.36 um by 122.04 um, with a core of
-203.04 um by 117.72 um set 2.16 um inside it, which is 52.9% utilization at
-an aspect of 1.70.
+first layout used the depth-128 netlist (die 207.36 um by 122.04 um). At
+RTL freeze the depth-120 netlist's 12,349 um2 fixed the die at 205.20 um by
+120.69 um, with a core of 200.88 um by 116.37 um set 2.16 um inside it,
+which is 52.9% utilization at an aspect of 1.70. The die is not changed after
+RTL freeze.
 
 Placement
 ~~~~~~~~~
@@ -716,12 +718,15 @@ SLVT share                     At most 28% of cells
 Static IR drop                 At most 2% per rail
 Request latency                At most 9 cycles from arrival, credits available, no hazard
 Sustained rate                 One line a cycle up to a round trip of ``TRACKER_DEPTH`` - 16
-                               (112 at depth 128). The workload run must reach 99.9% of one
-                               line a cycle at 111
+                               (104 at depth 120). The workload run must reach 99.9% of one
+                               line a cycle at ``TRACKER_DEPTH`` - 17
 ============================== ==============================================================
 
-``TRACKER_DEPTH`` is 128 as planned. It may be set from 96 to 128 after trial
-synthesis, and the tolerated round trip scales with it.
+``TRACKER_DEPTH`` was planned at 128 and may be set from 96 to 128 after trial
+synthesis, with the tolerated round trip scaling with it. The first synthesis
+gave 49,693 cells at 128 and 47,859 at 120, the depth nearest the planned
+48,000 cells, so the default is 120 and the round trip tolerated at full
+rate is 104 cycles.
 
 ECO
 ---
