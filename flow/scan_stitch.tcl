@@ -221,10 +221,29 @@ while {[llength $loads] > $fanout} {
     set loads $next
     incr level
 }
+# Root buffer beside the pin
+# The port's own driver is weak, and the top buffers sit in the middle of
+# their loads, far from the pin, which left their inputs at 0.64 ns of slew.
+# A strong buffer at the pin drives that long net instead.
+set pin_box [[$block findBTerm scan_en] getBBox]
+set root [odb::dbInst_create $block $trunk_master scan_en_root]
+set root_net [odb::dbNet_create $block scan_en_root_net]
+[$root findITerm Y] connect $root_net
 foreach load $loads {
-    [lindex $load 0] connect $scan_enable
+    set iterm [lindex $load 0]
+    if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+    }
+    $iterm connect $root_net
 }
+[$root findITerm A] connect $scan_enable
+set core_box [$block getCoreArea]
+$root setLocation [$pin_box xMin] [$core_box yMin]
+$root setPlacementStatus PLACED
+incr buffers
+incr level
 puts "scan: scan_en drives $buffers buffers over $level levels"
+
 
 global_connect
 check_supplies floorplan
