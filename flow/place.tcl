@@ -26,7 +26,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     set meets_logic 0
     foreach iterm [$net getITerms] {
         set master [[$iterm getInst] getMaster]
-        if {![$master isSequential] && ![string match TAPCELL* [$master getName]]} {
+        if {![$master isSequential] && ![regexp {^(TAPCELL|BUF)} [$master getName]]} {
             set meets_logic 1
         }
         # A scan input counts as logic too: the flop's SI pin sits behind its

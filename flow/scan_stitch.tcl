@@ -242,6 +242,16 @@ $root setLocation [$pin_box xMin] [$core_box yMin]
 $root setPlacementStatus PLACED
 incr buffers
 incr level
+
+# Repair does not time scan_en, which case analysis holds in both modes, and
+# left weak inverters on it that broke the slew limit, so the tree is kept
+# as built.
+foreach net [$block getNets] {
+    if {[string match scan_en_* [$net getName]]} {
+        $net setDoNotTouch 1
+    }
+}
+$scan_enable setDoNotTouch 1
 puts "scan: scan_en drives $buffers buffers over $level levels"
 
 
