@@ -14,6 +14,9 @@ r03a   ebf7134  placement, depth 128      +151.8    0        not timed n/a      
 r03b   3aacbc4  detailed route (failed)   not timed n/a      n/a       0        641 (2)  n/a         ``r03_first_layout.rst``
 r03c   3aacbc4  routed, depth 128         +57.3     0        +10.7     0        0 (2)    n/a         ``r03_first_layout.rst``
 r04    dc51717  full sign-off, depth 120  +39.2     0        +11.8     0        0        9,052 um2   ``r04_first_signoff.rst``
+r05a   6d2f50b  full sign-off             +26.7     0        +7.8      0        0        9,053 um2   ``r05_slew_fixes.rst``
+r05b   b76939b  clean ``make signoff``    +56.4     0        +5.1      0        0        9,082 um2   ``r05_slew_fixes.rst``
+r06    5747cb5  clean ``make signoff``    +53.9     0        +12.1     0        0        9,071 um2   ``r06_clean_signoff.rst``
 ====== ======== ========================= ========= ======== ========= ======== ======== =========== =====================================
 
 (1) OpenSTA on the unbuffered netlist; the synthesis estimate read 0 ps.
