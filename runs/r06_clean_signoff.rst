@@ -19,7 +19,11 @@ failed::
 The recorded figures were those of r05a, whose layout the scan-enable and
 port-buffer fixes have since changed. A full run of the same commit in the
 working tree, whose layout is the same (setup +53.9 ps, hold +12.1 ps),
-renewed the record.
+renewed the record with ``--record``. That run ended::
+
+    SIGNOFF PASS beamish_tph: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+A clean-checkout run against the renewed record has not been made.
 
 ===================================== ===================
 Figure                                r06

@@ -1,16 +1,16 @@
 name,figure,value
 beamish_tph,bench_line_rate_pct,99.98
 beamish_tph,bench_request_latency_cycles,9
-beamish_tph,cell_area_um2,9053.31
+beamish_tph,cell_area_um2,9071.05
 beamish_tph,core_area_um2,23376.4
 beamish_tph,die_area_um2,24765.6
 beamish_tph,excepted_endpoints,4714
 beamish_tph,exceptions,18
-beamish_tph,hold_slack_ns,0.007792
+beamish_tph,hold_slack_ns,0.01213
 beamish_tph,max_delays_ns,1
 beamish_tph,period_ns,1
-beamish_tph,power_mw,88.1794
-beamish_tph,setup_slack_ns,0.026737
+beamish_tph,power_mw,88.0483
+beamish_tph,setup_slack_ns,0.053926
 beamish_tph,synth_cells,47966
 beamish_tph,timed_endpoints,59734
-beamish_tph,wire_length_um,492187
+beamish_tph,wire_length_um,492986
