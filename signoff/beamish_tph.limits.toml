@@ -89,7 +89,7 @@ top_supply_layer = "M9"
 # that the IR-drop target assumes.
 
 # Sustained rate of the workload run, in percent of one line per cycle,
-# at a fabric round trip of 111 cycles
+# at the fabric round trip that the tracker depth tolerates (depth less 17)
 [[goal]]
 figure = "bench_line_rate_pct"
 min = 99.9
@@ -98,3 +98,9 @@ min = 99.9
 [[goal]]
 figure = "bench_request_latency_cycles"
 max = 9
+
+# Die outline frozen at RTL freeze: 205.20 um by 120.69 um, 1.7:1 with the
+# long side east-west, sized for 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 24766
