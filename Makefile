@@ -35,5 +35,6 @@ own-checks: gds
 	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(BUILD)/route/beamish_tph.v
 	$(MAKE) --no-print-directory scan-shift scan-shift-negative
 	$(MAKE) --no-print-directory clock-check clock-check-negative
+	$(MAKE) --no-print-directory post-route-negative
 	$(MAKE) --no-print-directory slvt-check slvt-check-negative
 	$(MAKE) --no-print-directory floorplan-check floorplan-check-negative

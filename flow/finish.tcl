@@ -4,9 +4,10 @@ set flow_dir [file dirname [info script]]
 source $flow_dir/platform.tcl
 source $flow_dir/corners.tcl
 source $flow_dir/checks.tcl
+source $flow_dir/extracted.tcl
 set out $::env(OUT)
 
-read_db $out/5_route.odb
+read_db $::env(REPAIRED)
 set ::clock_tree_built 1
 read_modes 6_finish
 
@@ -44,20 +45,10 @@ write_sdc -mode func $out/beamish_tph.sdc
 write_sdc -mode shift $out/beamish_tph_shift.sdc
 
 # Extracted timing
-# ASAP7 has one set of extraction rules, so both corners share the SPEF.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/beamish_tph.spef
-read_spef $out/beamish_tph.spef
-
-set report [open $out/6_finish_summary.txt w]
-foreach scene $scenes {
-    foreach {side word} {max setup min hold} {
-        set line [format "%s %s worst %.1f ps, total %.1f ps" $scene $word \
-            [worst_slack -$side -scene $scene] [total_negative_slack -$side -scene $scene]]
-        puts "finish: $line"
-        puts $report $line
-    }
+# Fill adds no wire, so the design that the post-route stage left clean must
+# still be clean here.
+set misses [extracted_timing 6_finish]
+file copy -force $out/6_finish.spef $out/beamish_tph.spef
+if {$misses > 0} {
+    fail "$misses failing items on extracted parasitics after fill, in $out/6_finish_summary.txt"
 }
-close $report
-report_checks -path_delay min_max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 1 > $out/6_finish_paths.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/6_finish_limits.txt

@@ -103,9 +103,12 @@ ROUTE_PLACED ?= $(PLACE_DIR)/3_place.odb
 SHIFT_SDC ?= constraints/shift.sdc
 KLAYOUT ?= klayout
 ROUTE_SCRIPTS := flow/platform.tcl flow/corners.tcl flow/checks.tcl tools/tools.mk
-ROUTE_ENV = OUT=$(ROUTE_DIR) PLACED=$(ROUTE_PLACED) SDC=$(PLACE_SDC) SHIFT_SDC=$(SHIFT_SDC) THREADS=$(ROUTE_THREADS)
+POST_ROUTE_REPAIR ?= tools/post_route_repair.tcl
+ROUTE_ENV = OUT=$(ROUTE_DIR) PLACED=$(ROUTE_PLACED) SDC=$(PLACE_SDC) SHIFT_SDC=$(SHIFT_SDC) THREADS=$(ROUTE_THREADS) \
+	ROUTED=$(ROUTE_DIR)/5_route.odb STAGE=5_repair REPAIRED=$(ROUTE_DIR)/5_repair.odb \
+	POST_ROUTE_REPAIR=$(POST_ROUTE_REPAIR)
 
-.PHONY: cts route gds route-times clock-check clock-check-negative
+.PHONY: cts route gds route-times clock-check clock-check-negative post-route-negative
 
 cts: $(ROUTE_DIR)/4_cts.odb
 route: $(ROUTE_DIR)/beamish_tph.odb $(ROUTE_DIR)/beamish_tph.png route-times
@@ -124,12 +127,13 @@ $(ROUTE_DIR)/$(4): $(ROUTE_DIR)/$(1).sha256
 	$(ROUTE_ENV) $(PLACE_ROUTE) flow/$(2).tcl > $(ROUTE_DIR)/logs/$(1).log 2>&1 \
 		|| { grep -h "FLOW-FAIL\|ERROR" $(ROUTE_DIR)/logs/$(1).log || tail -5 $(ROUTE_DIR)/logs/$(1).log; exit 1; }; \
 	echo "$(1) $$$$(( $$$$(date +%s) - start ))" > $(ROUTE_DIR)/logs/$(1).seconds
-	@grep -h "^clock tree: [a-z_]* corner\|^route:\|^finish:" $(ROUTE_DIR)/logs/$(1).log || true
+	@grep -h "^clock tree: [a-z_]* corner\|^route:\|^post-route:\|^finish:" $(ROUTE_DIR)/logs/$(1).log || true
 endef
 
 $(eval $(call route_stage,4_cts,cts,$(ROUTE_PLACED),4_cts.odb))
 $(eval $(call route_stage,5_route,route,$(ROUTE_DIR)/4_cts.odb,5_route.odb))
-$(eval $(call route_stage,6_finish,finish,$(ROUTE_DIR)/5_route.odb,beamish_tph.odb))
+$(eval $(call route_stage,5_repair,post_route,$(ROUTE_DIR)/5_route.odb flow/extracted.tcl $(POST_ROUTE_REPAIR),5_repair.odb))
+$(eval $(call route_stage,6_finish,finish,$(ROUTE_DIR)/5_repair.odb flow/extracted.tcl,beamish_tph.odb))
 
 $(ROUTE_DIR)/beamish_tph.def $(ROUTE_DIR)/beamish_tph.v $(ROUTE_DIR)/beamish_tph.sdc $(ROUTE_DIR)/beamish_tph.spef: $(ROUTE_DIR)/beamish_tph.odb
 
@@ -151,7 +155,7 @@ $(ROUTE_DIR)/beamish_tph.png: $(ROUTE_DIR)/beamish_tph.odb flow/picture.tcl
 		$(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/picture.tcl > $(ROUTE_DIR)/logs/picture.log 2>&1 \
 		|| { tail -5 $(ROUTE_DIR)/logs/picture.log; exit 1; }
 
-ROUTE_STAGES := 4_cts 5_route 6_finish gds
+ROUTE_STAGES := 4_cts 5_route 5_repair 6_finish gds
 
 route-times:
 	@for stage in $(ROUTE_STAGES); do cat $(ROUTE_DIR)/logs/$$stage.seconds 2>/dev/null; done \
@@ -188,4 +192,19 @@ clock-check-negative: $(ROUTE_DIR)/beamish_tph.odb
 		echo "caught: $$(grep -m1 CLOCK-CHECK-FAIL $(ROUTE_DIR)/logs/clock_check_tight.log)"; \
 	else \
 		echo "the clock-tree check failed for another reason:"; tail -5 $(ROUTE_DIR)/logs/clock_check_tight.log; exit 1; \
+	fi
+
+# The post-route stage against a limit that no scan-enable tree meets
+# The nets of scan_en are kept from repair, so the stage must stop on them.
+POST_ROUTE_FAULT_DIR ?= $(BUILD)/post_route_tight
+
+post-route-negative: $(ROUTE_DIR)/5_route.odb
+	@rm -rf $(POST_ROUTE_FAULT_DIR) && mkdir -p $(POST_ROUTE_FAULT_DIR)
+	@if $(ROUTE_ENV) OUT=$(POST_ROUTE_FAULT_DIR) SDC=tests/cases/scan_enable_slew_tight.sdc \
+			$(PLACE_ROUTE) flow/post_route.tcl > $(POST_ROUTE_FAULT_DIR)/5_repair.log 2>&1; then \
+		echo "MISSED: the post-route stage passed under tests/cases/scan_enable_slew_tight.sdc"; exit 1; \
+	elif grep -q "FLOW-FAIL: .* failing items on extracted parasitics" $(POST_ROUTE_FAULT_DIR)/5_repair.log; then \
+		echo "caught: $$(grep -m1 'over the slew limit' $(POST_ROUTE_FAULT_DIR)/5_repair_after_summary.txt)"; \
+	else \
+		echo "the post-route stage failed for another reason:"; tail -5 $(POST_ROUTE_FAULT_DIR)/5_repair.log; exit 1; \
 	fi
