@@ -17,3 +17,6 @@ SIMULATE_VERILATOR = poppy verilate
 
 # Equivalence: $(CHECK_EQUIVALENCE) NETLIST OUT STAGES THREADS
 CHECK_EQUIVALENCE = bash tools/equiv.sh
+
+# Equivalence of two netlists in functional mode: $(CHECK_NETLISTS) GOLDEN REVISED OUT THREADS
+CHECK_NETLISTS = bash tools/equiv_netlists.sh
