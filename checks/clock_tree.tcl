@@ -46,7 +46,10 @@ foreach bterm [$block getBTerms] {
     }
 }
 if {$routed} {
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+    set spef [file rootname $::env(REPORT)].spef
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
     set parasitics extracted
 } else {
     source $platform_dir/setRC.tcl

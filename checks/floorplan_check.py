@@ -162,6 +162,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--chains", required=True)
+    parser.add_argument("--routed", action="store_true",
+                        help="a routed, filled layout: fill is not counted and utilization is only reported")
     parser.add_argument("--flow", default="flow")
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7"))
@@ -198,16 +200,22 @@ def main():
     used = 0.0
     unknown = set()
     for component in design["components"].values():
+        if args.routed and component["master"].startswith("FILLER"):
+            continue
         if component["master"] not in sizes:
             unknown.add(component["master"])
             continue
         width, height = sizes[component["master"]]
         used += width * height
     utilization = 100.0 * used / core_area
-    report.check("utilization",
-                 not unknown and UTILIZATION_PCT - UTILIZATION_BELOW <= utilization <= UTILIZATION_PCT + UTILIZATION_ABOVE,
-                 f"{utilization:.1f}% of {core_area:.0f} um2 (target {UTILIZATION_PCT} -{UTILIZATION_BELOW} +{UTILIZATION_ABOVE})"
-                 + (f", masters without a size: {sorted(unknown)}" if unknown else ""))
+    if args.routed and not unknown:
+        print(f"NOTE utilization: {utilization:.1f}% of {core_area:.0f} um2 without fill, "
+              f"not judged (the target of {UTILIZATION_PCT}% is the placement's)")
+    else:
+        report.check("utilization",
+                     not unknown and UTILIZATION_PCT - UTILIZATION_BELOW <= utilization <= UTILIZATION_PCT + UTILIZATION_ABOVE,
+                     f"{utilization:.1f}% of {core_area:.0f} um2 (target {UTILIZATION_PCT} -{UTILIZATION_BELOW} +{UTILIZATION_ABOVE})"
+                     + (f", masters without a size: {sorted(unknown)}" if unknown else ""))
 
     # Macros
     banks = {n: m for n, m in macros.items() if m["master"] == "fakeram7_256x32"}

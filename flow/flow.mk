@@ -114,46 +114,54 @@ cts: $(ROUTE_DIR)/4_cts.odb
 route: $(ROUTE_DIR)/beamish_tph.odb $(ROUTE_DIR)/beamish_tph.png route-times
 gds: $(ROUTE_DIR)/beamish_tph.gds
 
-# $(call route_stage,NAME,SCRIPT,INPUTS,DATABASE)
-define route_stage
-$(ROUTE_DIR)/$(1).sha256: $(3) flow/$(2).tcl $(ROUTE_SCRIPTS) FORCE
+# $(call layout_stage,FOLDER,NAME,SCRIPT,INPUTS,DATABASE,ENVIRONMENT)
+define layout_stage
+$(1)/$(2).sha256: $(4) flow/$(3).tcl $(ROUTE_SCRIPTS) FORCE
 	@mkdir -p $$(@D)/logs
-	@sha256sum $(3) flow/$(2).tcl $(ROUTE_SCRIPTS) $(PLACE_SDC) $(SHIFT_SDC) $(wildcard constraints/*.sdc) design.json > $$@.new
+	@sha256sum $(4) flow/$(3).tcl $(ROUTE_SCRIPTS) $(PLACE_SDC) $(SHIFT_SDC) $(wildcard constraints/*.sdc) design.json > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
-$(ROUTE_DIR)/$(4): $(ROUTE_DIR)/$(1).sha256
-	@echo "layout: $(1)"
+$(1)/$(5): $(1)/$(2).sha256
+	@echo "layout: $(2)"
 	@start=$$$$(date +%s); \
-	$(ROUTE_ENV) $(PLACE_ROUTE) flow/$(2).tcl > $(ROUTE_DIR)/logs/$(1).log 2>&1 \
-		|| { grep -h "FLOW-FAIL\|ERROR" $(ROUTE_DIR)/logs/$(1).log || tail -5 $(ROUTE_DIR)/logs/$(1).log; exit 1; }; \
-	echo "$(1) $$$$(( $$$$(date +%s) - start ))" > $(ROUTE_DIR)/logs/$(1).seconds
-	@grep -h "^clock tree: [a-z_]* corner\|^route:\|^post-route:\|^finish:" $(ROUTE_DIR)/logs/$(1).log || true
+	$(6) $(PLACE_ROUTE) flow/$(3).tcl > $(1)/logs/$(2).log 2>&1 \
+		|| { grep -h "FLOW-FAIL\|ERROR" $(1)/logs/$(2).log || tail -5 $(1)/logs/$(2).log; exit 1; }; \
+	echo "$(2) $$$$(( $$$$(date +%s) - start ))" > $(1)/logs/$(2).seconds
+	@grep -h "^clock tree: [a-z_]* corner\|^route:\|^eco:\|^post-route:\|^finish:" $(1)/logs/$(2).log || true
+
+$(1)/beamish_tph.def $(1)/beamish_tph.v $(1)/beamish_tph.sdc $(1)/beamish_tph_shift.sdc $(1)/beamish_tph.spef: $(1)/beamish_tph.odb
 endef
+
+# $(call route_stage,NAME,SCRIPT,INPUTS,DATABASE)
+route_stage = $(call layout_stage,$(ROUTE_DIR),$(1),$(2),$(3),$(4),$(ROUTE_ENV))
 
 $(eval $(call route_stage,4_cts,cts,$(ROUTE_PLACED),4_cts.odb))
 $(eval $(call route_stage,5_route,route,$(ROUTE_DIR)/4_cts.odb,5_route.odb))
 $(eval $(call route_stage,5_repair,post_route,$(ROUTE_DIR)/5_route.odb flow/extracted.tcl $(POST_ROUTE_REPAIR),5_repair.odb))
 $(eval $(call route_stage,6_finish,finish,$(ROUTE_DIR)/5_repair.odb flow/extracted.tcl,beamish_tph.odb))
 
-$(ROUTE_DIR)/beamish_tph.def $(ROUTE_DIR)/beamish_tph.v $(ROUTE_DIR)/beamish_tph.sdc $(ROUTE_DIR)/beamish_tph.spef: $(ROUTE_DIR)/beamish_tph.odb
-
-$(ROUTE_DIR)/beamish_tph.gds: $(ROUTE_DIR)/beamish_tph.odb flow/gds.py
-	@echo "layout: gds"
-	@start=$$(date +%s); \
-	$(KLAYOUT) -zz -r flow/gds.py -rd def=$(ROUTE_DIR)/beamish_tph.def -rd gds=$@ -rd platform=$(FLOW_HOME)/platforms/asap7 \
-		> $(ROUTE_DIR)/logs/gds.log 2>&1 && grep -q "^gds: .* written" $(ROUTE_DIR)/logs/gds.log \
-		|| { rm -f $@; grep -h "^gds:" $(ROUTE_DIR)/logs/gds.log || tail -5 $(ROUTE_DIR)/logs/gds.log; exit 1; }; \
-	echo "gds $$(( $$(date +%s) - start ))" > $(ROUTE_DIR)/logs/gds.seconds
-	@grep -h "^gds:" $(ROUTE_DIR)/logs/gds.log
-
-# Routed picture: cells, macros, pins and the top signal layer, so that the
+# GDS and picture of a routed folder: $(call routed_views,FOLDER,PLATFORM)
+# The picture shows cells, macros, pins and the top signal layer, so that the
 # floorplan still shows through the wiring.
 ROUTE_PICTURE_HIDE := M1 M2 M3 M4 M5 M6 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8
-$(ROUTE_DIR)/beamish_tph.png: $(ROUTE_DIR)/beamish_tph.odb flow/picture.tcl
-	DEF=$(ROUTE_DIR)/beamish_tph.def PICTURE=$@ PICTURE_HIDE="$(ROUTE_PICTURE_HIDE)" \
+define routed_views
+$(1)/beamish_tph.gds: $(1)/beamish_tph.odb flow/gds.py
+	@echo "layout: gds"
+	@start=$$$$(date +%s); \
+	$(KLAYOUT) -zz -r flow/gds.py -rd def=$(1)/beamish_tph.def -rd gds=$$@ -rd platform=$(2) \
+		> $(1)/logs/gds.log 2>&1 && grep -q "^gds: .* written" $(1)/logs/gds.log \
+		|| { rm -f $$@; grep -h "^gds:" $(1)/logs/gds.log || tail -5 $(1)/logs/gds.log; exit 1; }; \
+	echo "gds $$$$(( $$$$(date +%s) - start ))" > $(1)/logs/gds.seconds
+	@grep -h "^gds:" $(1)/logs/gds.log
+
+$(1)/beamish_tph.png: $(1)/beamish_tph.odb flow/picture.tcl
+	DEF=$(1)/beamish_tph.def PICTURE=$$@ PICTURE_HIDE="$(ROUTE_PICTURE_HIDE)" \
 		QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp \
-		$(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/picture.tcl > $(ROUTE_DIR)/logs/picture.log 2>&1 \
-		|| { tail -5 $(ROUTE_DIR)/logs/picture.log; exit 1; }
+		$(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/picture.tcl > $(1)/logs/picture.log 2>&1 \
+		|| { tail -5 $(1)/logs/picture.log; exit 1; }
+endef
+
+$(eval $(call routed_views,$(ROUTE_DIR),$(FLOW_HOME)/platforms/asap7))
 
 ROUTE_STAGES := 4_cts 5_route 5_repair 6_finish gds
 
@@ -167,14 +175,16 @@ route-times:
 # line counts as a failure, as does any pin over the SDC's clock-path limit.
 CLOCK_CHECK_DIR ?= $(ROUTE_DIR)/clock_check
 CLOCK_CHECK_EXTRA_SDC ?=
+CLOCK_CHECK_LAYOUT ?= $(ROUTE_DIR)/beamish_tph.odb
+CLOCK_CHECK_FLOW_HOME ?= $(FLOW_HOME)
 
-clock-check: $(ROUTE_DIR)/beamish_tph.odb
+clock-check: $(CLOCK_CHECK_LAYOUT)
 	@mkdir -p $(CLOCK_CHECK_DIR); status=0; \
 	for mode in func shift; do \
 		case $$mode in func) sdc="$(PLACE_SDC)" ;; shift) sdc="$(SHIFT_SDC)" ;; esac; \
 		for corner in ss tt ff; do \
 			log=$(CLOCK_CHECK_DIR)/$${mode}_$${corner}.log; \
-			LAYOUT=$(ROUTE_DIR)/beamish_tph.odb MODE=$$mode CORNER=$$corner SDC="$$sdc $(CLOCK_CHECK_EXTRA_SDC)" \
+			FLOW_HOME=$(CLOCK_CHECK_FLOW_HOME) LAYOUT=$(CLOCK_CHECK_LAYOUT) MODE=$$mode CORNER=$$corner SDC="$$sdc $(CLOCK_CHECK_EXTRA_SDC)" \
 				THREADS=$(ROUTE_THREADS) REPORT=$(CLOCK_CHECK_DIR)/$${mode}_$${corner}.txt \
 				$(PLACE_ROUTE) checks/clock_tree.tcl > $$log 2>&1 || status=1; \
 			grep -q "^clock-tree: $$mode $$corner passes" $$log || status=1; \
@@ -208,3 +218,32 @@ post-route-negative: $(ROUTE_DIR)/5_route.odb
 	else \
 		echo "the post-route stage failed for another reason:"; tail -5 $(POST_ROUTE_FAULT_DIR)/5_repair.log; exit 1; \
 	fi
+
+# Kit-update ECO
+# The routed base, before fill, takes the updated kit in a folder of its own:
+# withdrawn cells replaced and repaired, then the same post-route and finish
+# stages as the base, under the kit copy's libraries and rules.
+KIT_HOME ?= $(BUILD)/kit
+KIT_STAMP ?= $(KIT_HOME)/kit.stamp
+ECO_DIR ?= $(BUILD)/eco/route
+ECO_ENV = OUT=$(ECO_DIR) SDC=$(PLACE_SDC) SHIFT_SDC=$(SHIFT_SDC) THREADS=$(ROUTE_THREADS) \
+	FLOW_HOME=$(abspath $(KIT_HOME)) BASE=$(ROUTE_DIR)/5_repair.odb \
+	ROUTED=$(ECO_DIR)/7_eco.odb STAGE=7_repair REPAIRED=$(ECO_DIR)/7_repair.odb \
+	POST_ROUTE_REPAIR=$(POST_ROUTE_REPAIR)
+eco_stage = $(call layout_stage,$(ECO_DIR),$(1),$(2),$(3),$(4),$(ECO_ENV))
+
+.PHONY: eco eco-gds eco-times
+eco: $(ECO_DIR)/beamish_tph.odb $(ECO_DIR)/beamish_tph.png eco-times
+eco-gds: $(ECO_DIR)/beamish_tph.gds
+
+$(eval $(call eco_stage,7_eco,eco,$(ROUTE_DIR)/5_repair.odb $(KIT_STAMP) flow/extracted.tcl,7_eco.odb))
+$(eval $(call eco_stage,7_repair,post_route,$(ECO_DIR)/7_eco.odb $(KIT_STAMP) flow/extracted.tcl $(POST_ROUTE_REPAIR),7_repair.odb))
+$(eval $(call eco_stage,8_finish,finish,$(ECO_DIR)/7_repair.odb $(KIT_STAMP) flow/extracted.tcl,beamish_tph.odb))
+$(eval $(call routed_views,$(ECO_DIR),$(abspath $(KIT_HOME))/platforms/asap7))
+
+ECO_STAGES := 7_eco 7_repair 8_finish gds
+
+eco-times:
+	@for stage in $(ECO_STAGES); do cat $(ECO_DIR)/logs/$$stage.seconds 2>/dev/null; done \
+		| awk '{ printf "%-12s %5d s\n", $$1, $$2; total += $$2 } END { printf "%-12s %5d s\n", "total", total }'
+	@cat $(ECO_DIR)/6_finish_summary.txt

@@ -26,6 +26,7 @@ puts "post-route: $misses failing items on the extracted design"
 # before the last extraction.
 if {$misses == 0} {
     file copy -force $::env(ROUTED) $out/$stage.odb
+    file mtime $out/$stage.odb [clock seconds]
     exit 0
 }
 source $::env(POST_ROUTE_REPAIR)

@@ -1,4 +1,52 @@
+# The kit-update ECO: the routed base with the withdrawn cells replaced,
+# repaired and routed again under the updated kit
+
+name = "beamish_tph-eco"
+
 [files]
-synth = "build/eco/syn/beamish_tph.v"
+synth = "build/syn/beamish_tph.v"
 def = "build/eco/route/beamish_tph.def"
 gds = "build/eco/route/beamish_tph.gds"
+
+# Updated kit
+# Liberty without the withdrawn cells and extraction rules with the new
+# wire capacitance, from the copy that eco/kit_update.py builds
+[[corner]]
+name = "SS"
+role = "slow"
+lib = [
+    "build/kit/platforms/asap7/lib/NLDM/asap7sc7p5t_*_LVT_SS_*",
+    "build/kit/platforms/asap7/lib/NLDM/asap7sc7p5t_*_RVT_SS_*",
+    "build/kit/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SLVT_SS_*",
+]
+rcx = "build/kit/platforms/asap7/rcx_patterns.rules"
+
+[[corner]]
+name = "TT"
+role = "typical"
+lib = [
+    "build/kit/platforms/asap7/lib/NLDM/asap7sc7p5t_*_LVT_TT_*",
+    "build/kit/platforms/asap7/lib/NLDM/asap7sc7p5t_*_RVT_TT_*",
+    "build/kit/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SLVT_TT_*",
+]
+rcx = "build/kit/platforms/asap7/rcx_patterns.rules"
+
+[[corner]]
+name = "FF"
+role = "fast"
+lib = [
+    "build/kit/platforms/asap7/lib/NLDM/asap7sc7p5t_*_LVT_FF_*",
+    "build/kit/platforms/asap7/lib/NLDM/asap7sc7p5t_*_RVT_FF_*",
+    "build/kit/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SLVT_FF_*",
+]
+rcx = "build/kit/platforms/asap7/rcx_patterns.rules"
+
+# Against the routed base
+# Left out, each because the ECO must change it: netlist (withdrawn cells
+# are swapped and the adders rebuilt), placement (wider XOR and XNOR cells
+# and repair's cells are legalized into the gaps) and base_layers (the
+# touched nets are routed again).
+[frozen]
+start = "build/route/beamish_tph.def"
+keep = ["outline", "pins", "pin_order", "ports", "clock_tree"]
+reason = "the ECO keeps the floorplan, the pins and the clock tree of the routed base"
