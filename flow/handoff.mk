@@ -1,10 +1,10 @@
 # Hand-off views for chip integration
 
-# The views are made from the routed layout as it stands in $(HANDOFF_FROM).
-# Nothing here builds that layout, so the kit-update ECO's folder and kit can
-# be given instead, and making views never starts a layout run.
-HANDOFF_FROM ?= $(BUILD)/route
-HANDOFF_FLOW_HOME ?= $(FLOW_HOME)
+# The views are made from the kit-update ECO's routed layout, under the
+# updated kit. HANDOFF_FROM and HANDOFF_FLOW_HOME may name another routed
+# folder and its kit, such as the base in $(BUILD)/route.
+HANDOFF_FROM ?= $(ECO_DIR)
+HANDOFF_FLOW_HOME ?= $(abspath $(KIT_HOME))
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_THREADS ?= 4
 HANDOFF_CORNERS := ss tt ff
@@ -26,11 +26,11 @@ FORCE:
 # The corners go as parallel jobs, one session each, also when make itself
 # runs serially.
 handoff: $(HANDOFF_COPIES) $(HANDOFF_DIR)/beamish_tph.lef $(HANDOFF_WORK)/func_views.sdc
-	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(if $(filter -j%,$(MAKEFLAGS)),,-j 3) $(HANDOFF_TIMING)
+	@$(MAKE) -s --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(if $(filter -j%,$(MAKEFLAGS)),,-j 3) $(HANDOFF_TIMING)
 	@cd $(HANDOFF_DIR) && ls -l $(notdir $(HANDOFF_VIEWS)) | awk '{ printf "handoff: %-24s %10d bytes\n", $$NF, $$5 }'
 
 # Stamp of the layout and libraries
-$(HANDOFF_WORK)/inputs.sha256: FORCE
+$(HANDOFF_WORK)/inputs.sha256: $(HANDOFF_LAYOUT) FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(HANDOFF_LAYOUT) $(HANDOFF_LIBRARIES) > $@.new \
 		|| { rm -f $@.new; echo "handoff: a layout file or library is missing (HANDOFF_FROM=$(HANDOFF_FROM), HANDOFF_FLOW_HOME=$(HANDOFF_FLOW_HOME))"; exit 1; }
