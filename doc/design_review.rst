@@ -1,10 +1,10 @@
 Beamish-TPH design review
 =========================
 
-The plan was reviewed before any design work by engineers who had only the
-requirements and the plan, and who worked concrete cases through it to break
-it. Findings R1 to R10 come from that review and S1 to S5 from a second
-reading of the fixed plan. Every fix below is part of *Beamish-TPH
+The plan was reviewed before any design work from the requirements and the
+plan alone, by working concrete cases through it to break it. Findings R1 to
+R10 come from that review and S1 to S5 from a second reading of the fixed
+plan. Every fix below is part of *Beamish-TPH
 specification* and *Beamish-TPH interface*. A run in the last column is a test
 of the testbench, chosen with ``+test=NAME``, and a check is one of the checks
 that the testbench lists against these findings.

@@ -10,26 +10,58 @@ registers are defined in *Beamish-TPH interface*, and the design in
 Views
 -----
 
-The hand-off views come from the ECO database, which is the base design
-re-closed on the updated kit. The flow writes each view of the base design
-into ``build/route/`` as below. The ECO flow, the LEF and the Liberty views
-are not built yet, so no view has been handed over.
+Every hand-off view comes from one routed database, the ECO's, which is the
+base design closed again on the updated kit (see *Kit update* below).
+``make handoff`` builds them into ``build/handoff/`` from
+``build/eco/route/``, and ``make handoff-check`` reads them back. The views
+are built, never committed.
 
-======== ========================================================= ==============
-View     Content                                                   Built by
-======== ========================================================= ==============
-GDS      Layout, with the cells and macros merged in                ``make gds``
-LEF      Abstract with pins, obstructions and the M9 supply pins   Not yet
-Liberty  Timing model of the block at the slow and fast corners    Not yet
-Netlist  Verilog netlist of the routed database, macros as cells   ``make route``
-SPEF     Parasitics extracted from the routed database             ``make route``
-SDC      Constraints of the ``func`` and ``shift`` modes, one file ``make route``
-         each
-======== ========================================================= ==============
+=============================== ==========================================================
+View                            Content and how it is made
+=============================== ==========================================================
+``beamish_tph.gds``             Layout with the cells merged in. The SRAM macros are left
+                                as empty cells, since the kit has no layout for them
+``beamish_tph.lef``             Abstract, 205.20 by 120.69 um. Signal pins on the die edge
+                                and the M9 supply straps as pins, with every layer from
+                                M1 to M9 blocked over the whole die
+``beamish_tph_ss.lib``,         Timing models of functional mode at SS, TT and FF
+``_tt.lib``, ``_ff.lib``        (libraries ``beamish_tph_ss``, ``_tt``, ``_ff``; cell
+                                ``beamish_tph``; ps and fF)
+``beamish_tph.v``               Netlist of the routed database, macros as cells, without
+                                fill and taps
+``beamish_tph.spef``            Parasitics extracted with the updated kit's rules. One
+                                file serves every corner, because ASAP7 has one set of
+                                extraction rules
+``beamish_tph_func.sdc``,       The block's own constraints of each mode, as written from
+``beamish_tph_shift.sdc``       the database
+=============================== ==========================================================
 
-The SRAM macros have a typical view only, so the block's Liberty timing
-through them, its power and its IR-drop figures are estimates. Inside the
-block the macros are timed with a 10% derate.
+Each Liberty view is written in a session that loads only its own corner's
+libraries, with the extracted SPEF and the functional SDC without its
+``set_driving_cell`` line. With several corners loaded, the fast view would
+take the slow corner's clock-to-output and hide hold misses at the chip
+level, and a driving cell in the SDC would be counted into every arc and
+again by the chip's own driver. The arcs carry the block's 5% OCV derate and
+the macros' 10% derate, so the chip should not derate the block again. The
+clock tree's insertion delay is part of the model. The fastest ``clk_core``
+clock-to-output is about 413 ps at SS, 293 ps at TT and 225 ps at FF.
+
+Shift is not characterised. In the views ``scan_en`` and ``scan_mode`` are
+held low, as in functional use. Timing exceptions that name internal pins
+(the bounds on the clock crossings and on ``scan_out``) are left out of the
+models, so arcs through them come out tighter, not looser. The APB completer
+has combinational arcs from ``apb_paddr``, ``apb_pwrite``, ``apb_psel``,
+``apb_penable`` and ``apb_pstrb`` to ``apb_prdata``, ``apb_pready`` and
+``apb_pslverr``. The ``area`` in the Liberty is the cells' area, so the
+floorplan must take the block's size from the LEF.
+
+The SDC files drive the ports with ``BUFx2_ASAP7_75t_R`` and count the port
+delays from the registers' mean clock arrival inside the block. They are for
+timing the block alone, not for the chip.
+
+The SRAM macros have a typical view only, so the timing through them, the
+power and the IR-drop figures are estimates. Inside the block the macros are
+timed with a 10% derate.
 
 Clocks and resets
 -----------------
@@ -51,20 +83,39 @@ together and released in either order. A core reset alone leaves the steering
 table and the APB side as they are, and an APB reset alone leaves traffic
 running.
 
+The clock trees of the ECO layout give these insertion delays from the clock
+pin to the registers, in functional mode (``make clock-check`` on the ECO,
+run r09). The port budgets below count from the mean arrival at the
+registers, so a chip clock that reaches the pin that much before the edge
+meets them. The macros' clock pins lie 1 to 24 ps after the register mean.
+
+============ ====== =========================== =======
+Clock        Corner Insertion, first to last    Skew
+============ ====== =========================== =======
+``clk_core`` SS     335 to 363 ps, mean 344 ps  27 ps
+``clk_core`` TT     238 to 259 ps, mean 245 ps  21 ps
+``clk_core`` FF     181 to 201 ps, mean 189 ps  20 ps
+``clk_apb``  SS     152 to 154 ps, mean 153 ps  2 ps
+``clk_apb``  FF     86 to 87 ps, mean 86 ps     1 ps
+============ ====== =========================== =======
+
 In scan shift both clocks run at 100 MHz, and with ``scan_mode`` high the
 internal resets follow the reset pins directly.
 
 Pins
 ----
 
-======== ============================================== =====
-Edge     Ports                                          Pins
-======== ============================================== =====
-West     ``tlp_*``                                      644
-East     ``mesh_*``                                     679
-North    ``apb_*``, ``clk_apb``, ``rst_apb_n``          88
-South    ``clk_core``, ``rst_core_n``, ``scan_*``       36
-======== ============================================== =====
+======== ============================================== ===== ==============
+Edge     Ports                                          Pins  Layers
+======== ============================================== ===== ==============
+West     ``tlp_*``                                      644   M4 and M6
+East     ``mesh_*``                                     679   M4 and M6
+North    ``apb_*``, ``clk_apb``, ``rst_apb_n``          88    M5 and M7
+South    ``clk_core``, ``rst_core_n``, ``scan_*``       36    M5 and M7
+======== ============================================== ===== ==============
+
+``clk_core`` stands 7.2 um from the centre of the south edge. The supply pins
+are 19 M9 straps for each of ``VDD`` and ``VSS``.
 
 The block is signed off with these external delays, drivers and loads, which
 the chip must meet at the block's pins.
@@ -131,8 +182,26 @@ Kit update
 
 The views are built on an updated ASAP7 kit. The update withdraws every XOR
 and XNOR cell of drive 1 or less, every full- and half-adder cell and every
-SLVT latch, and raises wire capacitance by 10% on M1 to M3 and by 6% on M4 to
-M7. A script in the project applies it to a copy of the installed kit at
-build time. The chip must use the same updated kit for its own extraction
-and timing around the block. The ECO keeps the floorplan, the macros and the
-pins of the base design, so the block's outline and pins do not change.
+SLVT latch, with the SLVT clock gates that hold one, 40 cells over all Vts.
+It raises wire capacitance by 10% on M1 to M3 and by 6% on M4 to M7.
+``eco/kit_update.py`` applies it to a copy of the installed kit at build time
+(``make kit``), and ``make kit-check`` compares the copy with the installed
+kit. The chip must use the same updated kit for its own extraction and timing
+around the block.
+
+The ECO starts from the routed base and keeps its outline, macros, pins and
+clock tree. It changed the following (run r09).
+
+============================================ ==================
+Change                                       Count
+============================================ ==================
+``XNOR2xp5`` to ``XNOR2x2``, in place        862
+``XOR2xp5`` to ``XOR2x2``, in place          832
+``FAx1`` rebuilt from three gates            5
+Cells changed in all, repair included        2,509
+Nets routed again                            3,499
+============================================ ==================
+
+Each ``FAx1`` became ``MAJIxp5`` for the inverted carry and ``XOR2x2`` with
+``XNOR2x2`` for the inverted sum. The ECO netlist is proved equivalent to the base's synthesized netlist in
+functional mode (``make eco-equiv``).

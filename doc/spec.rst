@@ -738,14 +738,25 @@ to M3 and by 6% on M4 to M7. A script applies it to a copy of the installed
 kit at build time, scaling the capacitance both in the flow's RC settings and
 in the extraction rules of the ECO's corners.
 
+The update also withdraws the SLVT integrated clock gates. Each of them holds
+the SLVT latch that the update withdraws, as the enable latch of the gate, so
+we take the withdrawal to cover them. The base uses RVT clock gates only, so
+this costs nothing.
+
 The ECO starts from the routed base database and keeps the floorplan, the
-macros and the pins. It replaces the withdrawn cells, repairs timing under the
-new capacitance and reroutes incrementally. It must show that its netlist
-holds no withdrawn cell and that every limit above is met under the new
-capacitance. We close the base with margin for 10% more wire capacitance,
-and leave room in the hazard compare, which is mostly XNOR, for larger cells.
-No SLVT sequential cell is used in the base, so the withdrawn latches do not
-touch it.
+macros, the pins and the clock tree. XOR and XNOR cells go to drive 2 in
+place, and each full or half adder is rebuilt from a majority or NAND gate
+for the inverted carry and XOR and XNOR gates of drive 2 for the inverted
+sum. Withdrawn latches and clock gates would move to RVT. Only the cells
+that changed are legalized, timing is repaired under the new capacitance,
+and the nets of changed cells are routed again. The routed ECO then passes
+the same post-route repair and finish stages as the base. It must show that
+its netlist holds no withdrawn cell, that it is equivalent to the base's
+synthesized netlist in functional mode, and that every limit above is met
+under the new capacitance. We close the base with margin for 10% more wire
+capacitance, and leave room in the hazard compare, which is mostly XNOR, for
+larger cells. No SLVT sequential cell is used in the base, so the withdrawn
+latches do not touch it.
 
 Verification
 ------------
