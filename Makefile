@@ -31,7 +31,7 @@ ci-early: place
 # Sign-off: every level from a clean checkout to GDS, the kit-update ECO
 # after the base, the sign-off command on each and our own checks
 .PHONY: signoff own-checks eco-own-checks eco-equiv eco-equiv-negative
-signoff: gds eco-gds own-checks eco-own-checks
+signoff: gds eco-gds eco-synth own-checks eco-own-checks
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -D variant=eco || status=1; \

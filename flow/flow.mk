@@ -243,6 +243,23 @@ $(eval $(call routed_views,$(ECO_DIR),$(abspath $(KIT_HOME))/platforms/asap7))
 
 ECO_STAGES := 7_eco 7_repair 8_finish gds
 
+# The frozen RTL synthesized on the updated kit
+# Sign-off of the ECO compares its netlist with a synthesized one, and the
+# base's holds withdrawn cells that the updated libraries no longer describe.
+ECO_SYN_DIR ?= $(BUILD)/eco/syn
+.PHONY: eco-synth
+eco-synth: $(ECO_SYN_DIR)/beamish_tph.v
+
+$(ECO_SYN_DIR)/inputs.sha256: $(KIT_STAMP) FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(SYNTH_INPUTS) $(KIT_STAMP); $(SYNTHESIZE_VERSION); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_SYN_DIR)/beamish_tph.v: $(ECO_SYN_DIR)/inputs.sha256
+	FLOW_HOME=$(abspath $(KIT_HOME)) $(SYNTHESIZE) $(ECO_SYN_DIR) $(THREADS) > $(ECO_SYN_DIR)/synth.log 2>&1 \
+		|| { tail -20 $(ECO_SYN_DIR)/synth.log; exit 1; }
+	@cat $(ECO_SYN_DIR)/summary.txt
+
 eco-times:
 	@for stage in $(ECO_STAGES); do cat $(ECO_DIR)/logs/$$stage.seconds 2>/dev/null; done \
 		| awk '{ printf "%-12s %5d s\n", $$1, $$2; total += $$2 } END { printf "%-12s %5d s\n", "total", total }'

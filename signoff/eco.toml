@@ -3,8 +3,11 @@
 
 name = "beamish_tph-eco"
 
+# The frozen RTL synthesized on the updated kit: the base's synthesized
+# netlist holds withdrawn cells that the updated Liberty no longer describes.
+# make eco-equiv proves the ECO netlist equal to the base's as well.
 [files]
-synth = "build/syn/beamish_tph.v"
+synth = "build/eco/syn/beamish_tph.v"
 def = "build/eco/route/beamish_tph.def"
 gds = "build/eco/route/beamish_tph.gds"
 
