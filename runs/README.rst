@@ -18,6 +18,9 @@ r05a   6d2f50b  full sign-off             +26.7     0        +7.8      0        
 r05b   b76939b  clean ``make signoff``    +56.4     0        +5.1      0        0        9,082 um2   ``r05_slew_fixes.rst``
 r06    5747cb5  clean ``make signoff``    +53.9     0        +12.1     0        0        9,071 um2   ``r06_clean_signoff.rst``
 r07    898441f  base under updated kit    +48.5     0        +12.6     n/a      n/a      n/a         ``r07_kit_early.rst``
+r08    898441f  clean ``make signoff``    +53.9     0        +12.1     0        0        9,071 um2   ``r08_base_signoff_pass.rst``
+r09a   9614938  ECO, full sign-off        +51.2     0        +14.8     0        0        9,168 um2   ``r09_eco_signoff.rst``
+r09b   d416ea1  ECO, full sign-off        +51.2     0        +14.8     0        0        9,168 um2   ``r09_eco_signoff.rst``
 ====== ======== ========================= ========= ======== ========= ======== ======== =========== =====================================
 
 (1) OpenSTA on the unbuffered netlist; the synthesis estimate read 0 ps.
