@@ -21,7 +21,10 @@ r07    898441f  base under updated kit    +48.5     0        +12.6     n/a      
 r08    898441f  clean ``make signoff``    +53.9     0        +12.1     0        0        9,071 um2   ``r08_base_signoff_pass.rst``
 r09a   9614938  ECO, full sign-off        +51.2     0        +14.8     0        0        9,168 um2   ``r09_eco_signoff.rst``
 r09b   d416ea1  ECO, full sign-off        +51.2     0        +14.8     0        0        9,168 um2   ``r09_eco_signoff.rst``
+r10    98eacbb  clean ``make signoff``,   +51.2 (3) 0        +14.8 (3) 0        0        9,168 (3)   ``r10_release.rst``
+                release, base and ECO
 ====== ======== ========================= ========= ======== ========= ======== ======== =========== =====================================
 
 (1) OpenSTA on the unbuffered netlist; the synthesis estimate read 0 ps.
 (2) The router's own count; the kit's DRC deck was not run on r03.
+(3) The ECO's; the base's are those of r08.
