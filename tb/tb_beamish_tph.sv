@@ -22,6 +22,8 @@
 //   -                                    orphan_after_reset           core_reset
 //   -                                    latency_after_full           apb_traffic
 //   -                                    dropped_tlps_no_entry        shapes
+//   -                                    scan_reset_quiet             both_reset
+//   -                                    scan_reset_release           both_reset
 `timescale 1ns/1ps
 
 module tb_beamish_tph;
@@ -127,13 +129,21 @@ module tb_beamish_tph;
   // synchronizer edges, the edge at which the core reset falls, and then 16 cycles.
   localparam int READY_EDGE_LIMIT = 7;
   localparam int LINK_UP_EDGE = 19;
+  localparam int QUIET_EDGE = 3;
   localparam int LATENCY_LIMIT = 9;
+
+  // In scan mode both resets of a domain follow its pin, so the port flops and the logic are cleared or
+  // released at the first edge. Out of reset, tlp_ready is up after edge 1 and mesh_link_up after edge 16.
+  localparam int SCAN_QUIET_EDGE = 1;
+  localparam int SCAN_READY_EDGE_LIMIT = 2;
+  localparam int SCAN_LINK_UP_EDGE = 16;
 
   // A DBID or a data credit at the pins in cycle r reaches the oldest-first search in r + 2, and the
   // beat that it picks is at the pins in r + 4, as the specification's entry-count loop counts it.
   localparam int DATA_LAG = 4;
   localparam int FIXED_ROUND_TRIP = TRACKER_DEPTH - 17;
   localparam int APB_TIMEOUT = 64;
+  localparam int SCAN_ACCESS_LIMIT = 24;
   localparam int ACK_TIMEOUT = 48;
   localparam int PROGRESS_TIMEOUT = 6000;
   localparam realtime NEVER = 1.0e30;
@@ -803,11 +813,17 @@ module tb_beamish_tph;
   endfunction
 
   always @(posedge clk_core) begin
+    int quiet_edge;
+    int ready_limit;
+    int link_up_after;
     edge_n++;
+    quiet_edge = scan_mode ? SCAN_QUIET_EDGE : QUIET_EDGE;
+    ready_limit = scan_mode ? SCAN_READY_EDGE_LIMIT : READY_EDGE_LIMIT;
+    link_up_after = scan_mode ? SCAN_LINK_UP_EDGE : LINK_UP_EDGE;
 
     // Reset sequencing
     if (!rst_core_n) begin
-      if (core_low_edges >= 3) begin
+      if (core_low_edges >= quiet_edge) begin
         if (!core_quiet) begin
           core_quiet = 1'b1;
           core_recovering = 1'b0;
@@ -830,14 +846,14 @@ module tb_beamish_tph;
         core_high_edges++;
         if (tlp_ready)
           ready_seen = 1'b1;
-        if (core_high_edges == READY_EDGE_LIMIT && !ready_seen)
-          fail("tlp_ready did not rise within six cycles of the core reset release");
-        if (core_high_edges <= LINK_UP_EDGE && mesh_link_up)
+        if (core_high_edges == ready_limit && !ready_seen)
+          fail($sformatf("tlp_ready not up by clk_core edge %0d after the core reset release", ready_limit - 1));
+        if (core_high_edges <= link_up_after && mesh_link_up)
           fail($sformatf("mesh_link_up rose %0d cycles after the release, expected %0d", core_high_edges - 1,
-                         LINK_UP_EDGE));
-        if (core_high_edges == LINK_UP_EDGE + 1) begin
+                         link_up_after));
+        if (core_high_edges == link_up_after + 1) begin
           if (!mesh_link_up)
-            fail($sformatf("mesh_link_up still low %0d cycles after the release", LINK_UP_EDGE));
+            fail($sformatf("mesh_link_up still low %0d cycles after the release", link_up_after));
           core_recovering = 1'b0;
           link_up_edge = edge_n;
         end
@@ -1167,7 +1183,7 @@ module tb_beamish_tph;
 
   always @(posedge clk_apb) begin
     if (!rst_apb_n) begin
-      if (apb_low_edges >= 3 && apb_pready)
+      if (apb_low_edges >= (scan_mode ? SCAN_QUIET_EDGE : QUIET_EDGE) && apb_pready)
         fail("reset_quiet_ports: apb_pready high while the APB domain is in reset");
       apb_low_edges++;
     end else begin
@@ -1285,6 +1301,8 @@ module tb_beamish_tph;
   bit [31:0] apb_rsp_rdata = 32'd0;
   bit apb_rsp_err = 1'b0;
   bit apb_rsp_ended = 1'b0;
+  int apb_rsp_cycles = 0;
+  longint apb_serial = 0;
 
   function automatic void judge_apb(bit write, bit [12:0] addr, bit [31:0] wdata, bit [3:0] strb, bit [31:0] rdata,
                                     bit err, bit ended, int cycles, realtime t_start, realtime t_end);
@@ -1381,6 +1399,7 @@ module tb_beamish_tph;
         end
       end
       pend_kind = PEND_NONE;
+      apb_rsp_cycles = cycles;
       judge_apb(apb_req_write, apb_req_addr, apb_req_wdata, apb_req_strb, apb_rsp_rdata, apb_rsp_err, apb_rsp_ended,
                 cycles, t_start, $realtime);
       if (apb_rsp_ended) begin
@@ -1401,6 +1420,7 @@ module tb_beamish_tph;
     apb_req_addr = {addr[12:2], 2'($urandom())};
     apb_req_wdata = wdata;
     apb_req_strb = strb;
+    apb_serial++;
     apb_go = 1'b1;
     wait (!apb_go);
     rdata = apb_rsp_rdata;
@@ -2788,6 +2808,9 @@ module tb_beamish_tph;
     for (int k = 0; k < 10; k++)
       reset_during_access(2, k);
     readback_pool();
+
+    // Both resets again in scan mode, where they bypass the synchronizers
+    run_scan_reset();
   endtask
 
   task automatic run_apb_traffic();
@@ -2934,6 +2957,126 @@ module tb_beamish_tph;
     case_stale_before_request();
   endtask
 
+  // A hung access stops the run here, before the agent's own, longer time-out
+  task automatic scan_access_watchdog();
+    int waited;
+    longint serial;
+    waited = 0;
+    serial = 0;
+    forever begin
+      @(posedge clk_apb);
+      if (!apb_go || apb_serial != serial)
+        waited = 0;
+      serial = apb_serial;
+      if (apb_go)
+        waited++;
+      if (waited > SCAN_ACCESS_LIMIT) begin
+        $error("APB access to %h still open after %0d clk_apb cycles", apb_req_addr, SCAN_ACCESS_LIMIT);
+        fail($sformatf("watchdog: APB access to %h hung", apb_req_addr));
+      end
+    end
+  endtask
+
+  // Scan capture (scan_mode high, scan_en low) with the tester driving both reset pins
+  task automatic run_scan_reset();
+    bit [31:0] value;
+    bit [31:0] entry;
+    bit err;
+    bit ended;
+    int reference_cycles;
+    int id_cycles;
+    int index;
+    int tries;
+    scan_mode = 1'b1;
+    scan_en = 1'b0;
+    rt_min = 20;
+    rt_max = 60;
+    apb_retry_noise = 1'b1;
+    fork
+      scan_access_watchdog();
+    join_none
+    #(1.0 + real'($urandom_range(0, 3000)) / 1000.0);
+
+    for (int round = 0; round < 4; round++) begin
+
+      // Both pins low, with beats and APB requests offered
+      check_name = "scan_reset_quiet";
+      random_phase();
+      rst_core_n = 1'b0;
+      core_fall_time = $realtime;
+      rst_apb_n = 1'b0;
+      apb_abort = 1'b1;
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+      wait_core(3);
+      for (int k = 0; k < 3; k++)
+        push_write(random_line_base(1'($urandom())) & ~64'hFFF, 16 << k, 1'b0, 50, 0);
+      #(min_reset_ns());
+      if (!tlp_valid)
+        fail("bench error: no beat offered while the pins were low");
+
+      // Release just after a rising clk_apb edge. The first access is then sampled from the next edge,
+      // which a synchronized reset would still hold.
+      @(posedge clk_apb);
+      #(0.1 * apb_period + core_period * real'($urandom_range(1, 999)) / 1000.0);
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+      rst_apb_n = 1'b1;
+      rst_core_n = 1'b1;
+      core_rise_time = $realtime;
+      check_name = "scan_reset_release";
+
+      // Round 0 sets up the table and the reference ID read, long after the release
+      if (round == 0) begin
+        wait_link_up();
+        apb_access(1'b0, ADDR_ID, 32'd0, 4'h0, value, err, ended);
+        reference_cycles = apb_rsp_cycles;
+        for (int k = 0; k < 4; k++) begin
+          index = (int'($urandom_range(0, 255)) << 2) | k;
+          pool.push_back(index);
+          apb_write(13'(index << 2), random_entry());
+        end
+        apb_write(ADDR_CTRL, {30'($urandom()), 2'($urandom())});
+        readback_pool();
+        wait_quiet(20000);
+        continue;
+      end
+
+      // The APB port answers from the first cycle
+      apb_access(1'b0, ADDR_ID, 32'd0, 4'h0, value, err, ended);
+      if (!ended || err || value != ID_VALUE)
+        fail($sformatf("ID read at the release gave %h, error %0d, ended %0d", value, err, ended));
+      id_cycles = apb_rsp_cycles;
+      if (id_cycles != reference_cycles)
+        fail($sformatf("ID read at the release took %0d clk_apb cycles, %0d out of reset", id_cycles,
+                       reference_cycles));
+
+      // A table write and its read-back. The APB side may see the core reset for a few cycles more, and
+      // software retries an access that ends with an error there.
+      index = pool[round % pool.size()];
+      entry = random_entry();
+      tries = 0;
+      do begin
+        apb_access(1'b1, 13'(index << 2), entry, 4'hF, value, err, ended);
+        tries++;
+        if (!ended || tries > 4)
+          fail($sformatf("table write %0d after the release: ended %0d, error %0d, try %0d", index, ended, err,
+                         tries));
+      end while (err);
+      apb_access(1'b0, 13'(index << 2), 32'd0, 4'h0, value, err, ended);
+      if (!ended || err || value != entry)
+        fail($sformatf("table entry %0d reads %h, error %0d, after writing %h", index, value, err, entry));
+      $display("scan reset %0d: ID read in %0d clk_apb cycles, table write on try %0d", round, id_cycles, tries);
+
+      // Lines steered by the new entry
+      for (int k = 0; k < 2; k++)
+        push_line(random_line_base(1'($urandom())), 1'b1, index, 0);
+      wait_link_up();
+      wait_quiet(20000);
+      check_counters($sformatf("scan reset %0d", round));
+    end
+  endtask
+
   initial begin
     for (int t = 0; t < 4; t++) begin
       last_req_idx[t] = -1;
@@ -2970,6 +3113,7 @@ module tb_beamish_tph;
       "apb_traffic": run_apb_traffic();
       "stale": run_stale();
       "counters": run_counters();
+      "scan_reset": run_scan_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
