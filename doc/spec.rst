@@ -791,7 +791,9 @@ Test            What it drives
 ``core_reset``  Core reset alone in mid-traffic with requests outstanding, and
                 at every beat of a TLP
 ``apb_reset``   APB reset alone during traffic and register writes
-``both_reset``  Both resets together at random offsets
+``both_reset``  Both resets together at random offsets, then both in
+                ``scan_mode``, where the block must work from the first edge
+                after release
 ``apb_traffic`` Table and ``CTRL`` writes during traffic, and the latency after
                 a full tracker
 ``stale``       Stale and reserved responses in traffic and when idle
