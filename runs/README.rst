@@ -23,6 +23,10 @@ r09a   9614938  ECO, full sign-off        +51.2     0        +14.8     0        
 r09b   d416ea1  ECO, full sign-off        +51.2     0        +14.8     0        0        9,168 um2   ``r09_eco_signoff.rst``
 r10    98eacbb  clean ``make signoff``,   +51.2 (3) 0        +14.8 (3) 0        0        9,168 (3)   ``r10_release.rst``
                 release, base and ECO
+r11    a37062f  clean ``make signoff``    +51.2 (3) 0        +14.8 (3) 0        0        9,168 (3)   ``r11_release.rst``
+                (release cut off)
+r12    9235d74  clean ``make signoff``,   +51.2 (3) 0        +14.8 (3) 0        0        9,168 (3)   ``r12_release.rst``
+                release, base and ECO
 ====== ======== ========================= ========= ======== ========= ======== ======== =========== =====================================
 
 (1) OpenSTA on the unbuffered netlist; the synthesis estimate read 0 ps.
