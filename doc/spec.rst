@@ -661,6 +661,60 @@ has at least two M5 straps per net per macro and M8 at a pitch of 5 um or
 less. Because the macro power rests on a typical-only model, the IR-drop
 figure is an estimate.
 
+Spare cells
+~~~~~~~~~~~
+
+After tape-out, a late functional fix can only be made in metal, so the base
+layers carry spare cells for it. A typical late fix adds a few register bits
+with their enables and a small cone of gates, and each cluster of spares is
+sized for one such fix:
+
+========= ========================= ===========
+Kind      Cell                      Per cluster
+========= ========================= ===========
+Flop      ``DFFHQNx1_ASAP7_75t_R``  4
+NAND      ``NAND2x1_ASAP7_75t_R``   3
+NOR       ``NOR2x1_ASAP7_75t_R``    3
+Inverter  ``INVx1_ASAP7_75t_R``     4
+AOI       ``AOI22x1_ASAP7_75t_R``   2
+OAI       ``OAI22x1_ASAP7_75t_R``   2
+XOR       ``XOR2x2_ASAP7_75t_R``    1
+Buffer    ``BUFx2_ASAP7_75t_R``     2
+Tie high  ``TIEHIx1_ASAP7_75t_R``   1
+Tie low   ``TIELOx1_ASAP7_75t_R``   2
+========= ========================= ===========
+
+An enable register bit takes a flop and an AOI22 or OAI22 as its hold
+multiplexer, with an inverter, so a cluster holds a four-bit register with
+its enables or two bits and a small compare. All spares are RVT cells that
+the kit update keeps. The XOR is the x2 cell, because the update withdraws
+XOR and XNOR cells of drive 1 and below, so the kit-update ECO leaves every
+spare alone.
+
+The clusters stand on a 20 um grid over the core, the first node 10 um in
+from each core edge. Each cluster takes two abutting rows, about 5.4 um long,
+as near its node as the rows allow, and never in a macro's halo, a macro
+channel or a channel's mouth, which the soft blockages of the floorplan mark.
+A node with no room within 12 um is dropped. A square grid of pitch 20 um
+puts every point of the open core within 20 um (Manhattan) of a node, so
+every register has a cluster within the 25 um that a fix may reach with
+short wires. Of the 60 nodes, 50 get a cluster, which makes 1,200 spare cells
+of 144 um2, 1.8% of the standard-cell area at placement. That lies in the 1
+to 3% that a production block carries. The flow fails if it places another number of clusters than the
+plan gives, or if a register on the rows is out of reach at placement.
+
+Every input of a spare is tied low by one of the two tie-low cells of its
+cluster, and every output is left open. The tie-high cell gives a fix a
+constant one. The spares are placed after global placement, before the scan
+chains are stitched and the clock tree is built, and are fixed and kept from
+repair. The spare flops have their clock pins tied low as well, so they
+stay off the clock tree and out of the scan chains. A fix that uses a spare
+flop moves its clock pin from the tie net to the nearest leaf net of the
+clock tree in the same clock and gating domain (the output of a clock buffer
+or clock gate that drives flops within a few microns), and must then be
+timed again, since the leaf gains about 0.6 fF of pin load and the wire. A
+spare flop has no scan input, so a register made from one is not scanned.
+
 Timing budgets
 --------------
 

@@ -21,6 +21,31 @@ proc read_constraints {sdc log} {
     puts "constraints: $sdc read, every object found"
 }
 
+# Spare flop pins
+# A spare flop has its clock and data tied low by a tie cell of its own
+# cluster, so it is unclocked and its data pin unconstrained. Only such a pin
+# is accepted.
+proc is_tied_spare_pin {name} {
+    if {![regexp {^(spare_c\d+_dff\d+)/(CLK|D)$} $name -> inst_name pin_name]} {
+        return 0
+    }
+    set inst [[ord::get_db_block] findInst $inst_name]
+    if {$inst eq "NULL"} {
+        return 0
+    }
+    set net [[$inst findITerm $pin_name] getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} {
+        return 0
+    }
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend drivers [[$iterm getInst] getMaster]
+        }
+    }
+    return [expr {[llength $drivers] == 1 && [string match TIELO* [[lindex $drivers 0] getName]]}]
+}
+
 # Unconstrained endpoints
 # Before the chains are stitched, the scan inputs of the scan flops are open
 # and are left out of the count when unstitched is 1.
@@ -31,6 +56,7 @@ proc check_endpoints {log unstitched} {
     close $stream
     set faults {}
     set open_inputs 0
+    set spare_pins 0
     set bounded {}
     set header ""
     foreach line $lines {
@@ -41,6 +67,10 @@ proc check_endpoints {log unstitched} {
         }
         if {$unstitched && [regexp {/SI$} $name]} {
             incr open_inputs
+            continue
+        }
+        if {[is_tied_spare_pin $name]} {
+            incr spare_pins
             continue
         }
         # An asynchronous input bounded by set_max_delay alone is listed as an
@@ -70,6 +100,9 @@ proc check_endpoints {log unstitched} {
     }
     if {[llength $bounded]} {
         puts "endpoints: bounded by set_max_delay alone: [join $bounded {, }]"
+    }
+    if {$spare_pins} {
+        puts "endpoints: $spare_pins pins of spare flops tied low, unclocked by design"
     }
     if {$open_inputs} {
         puts "endpoints: every endpoint constrained but $open_inputs scan inputs, stitched later"

@@ -44,7 +44,7 @@ $(PLACE_DIR)/$(1).odb: $(PLACE_DIR)/$(1).sha256
 	$(STAGE_ENV) $(PLACE_ROUTE) flow/$(2).tcl > $(PLACE_DIR)/logs/$(1).log 2>&1 \
 		|| { grep -h "FLOW-FAIL\|ERROR" $(PLACE_DIR)/logs/$(1).log || tail -5 $(PLACE_DIR)/logs/$(1).log; exit 1; }; \
 	echo "$(1) $$$$(( $$$$(date +%s) - start ))" > $(PLACE_DIR)/logs/$(1).seconds
-	@grep -h "^outline:\|^macros:\|^pins:\|^grid:\|^scan:\|^global placement:\|^place:" $(PLACE_DIR)/logs/$(1).log || true
+	@grep -h "^outline:\|^macros:\|^pins:\|^grid:\|^scan:\|^global placement:\|^spares:\|^place:" $(PLACE_DIR)/logs/$(1).log || true
 endef
 
 $(eval $(call stage,2_floorplan,floorplan,$(SYN_DIR)/beamish_tph.v $(wildcard $(PLACE_OUTLINE))))
@@ -53,7 +53,8 @@ $(eval $(call stage,2_pins,pins,$(PLACE_DIR)/2_macros.odb))
 $(eval $(call stage,2_pdn,pdn,$(PLACE_DIR)/2_pins.odb))
 $(eval $(call stage,3_scan_swap,scan_swap,$(PLACE_DIR)/2_pdn.odb))
 $(eval $(call stage,3_gpl,global_place,$(PLACE_DIR)/3_scan_swap.odb))
-$(eval $(call stage,3_stitch,scan_stitch,$(PLACE_DIR)/3_gpl.odb))
+$(eval $(call stage,3_spares,spares,$(PLACE_DIR)/3_gpl.odb flow/spare_plan.txt))
+$(eval $(call stage,3_stitch,scan_stitch,$(PLACE_DIR)/3_spares.odb))
 $(eval $(call stage,3_place,place,$(PLACE_DIR)/3_stitch.odb))
 
 $(PLACE_DIR)/scan_chains.txt: $(PLACE_DIR)/3_stitch.odb
@@ -67,7 +68,7 @@ $(PLACE_DIR)/beamish_tph.png: $(PLACE_DIR)/3_place.odb flow/picture.tcl
 		$(OPENROAD) -no_init -no_splash -threads $(PLACE_THREADS) -exit flow/picture.tcl > $(PLACE_DIR)/logs/picture.log 2>&1 \
 		|| { tail -5 $(PLACE_DIR)/logs/picture.log; exit 1; }
 
-PLACE_STAGES := 2_floorplan 2_macros 2_pins 2_pdn 3_scan_swap 3_gpl 3_stitch 3_place
+PLACE_STAGES := 2_floorplan 2_macros 2_pins 2_pdn 3_scan_swap 3_gpl 3_spares 3_stitch 3_place
 
 place-times:
 	@for stage in $(PLACE_STAGES); do cat $(PLACE_DIR)/logs/$$stage.seconds 2>/dev/null; done \

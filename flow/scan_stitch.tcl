@@ -6,7 +6,7 @@ source $flow_dir/checks.tcl
 source $flow_dir/scan.tcl
 set out $::env(OUT)
 
-read_db $out/3_gpl.odb
+read_db $out/3_spares.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
