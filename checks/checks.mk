@@ -64,3 +64,40 @@ slvt-check-negative: $(SLVT_DEF)
 	if python3 checks/slvt_share.py $(SLVT_DEF) --limit 0 >/dev/null; \
 		then echo "slvt-check: a zero limit was not caught"; exit 1; \
 		else echo "slvt-check: a zero limit was caught"; fi
+
+# Spare cells of a routed layout against the spare plan, and against the
+# base's spares when SPARE_BASE is set
+SPARE_DEF ?= $(BUILD)/route/beamish_tph.def
+SPARE_BASE ?=
+SPARE_PLAN ?= flow/spare_plan.txt
+SPARE_CHAINS ?= $(PLACE_DIR)/scan_chains.txt
+SPARE_WORK ?= $(BUILD)/spare_check
+LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
+LAYOUT_LEFS := $(addprefix $(LEF_DIR)/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
+	asap7sc7p5t_28_SL_1x_220121a.lef asap7sc7p5t_DFFHQNH2V2X.lef asap7sc7p5t_DFFHQNV2X.lef \
+	asap7sc7p5t_DFFHQNV4X.lef asap7sc7p5t_DFHV2X.lef fakeram7_256x32.lef fakeregfile_128x64.lef)
+SPARE_ARGS = --plan $(SPARE_PLAN) --chains $(SPARE_CHAINS) --lef $(LAYOUT_LEFS)
+
+.PHONY: spare-check eco-spare-check spare-check-negative macro-check macro-check-negative
+spare-check: $(SPARE_DEF)
+	python3 checks/spare_check.py --def $(SPARE_DEF) $(if $(SPARE_BASE),--base $(SPARE_BASE)) $(SPARE_ARGS)
+
+# The ECO must keep every spare of the base where it was
+eco-spare-check: $(ECO_DIR)/beamish_tph.def $(BUILD)/route/beamish_tph.def
+	$(MAKE) --no-print-directory spare-check SPARE_DEF=$(ECO_DIR)/beamish_tph.def SPARE_BASE=$(BUILD)/route/beamish_tph.def
+
+# A moved spare, a floating input, a missing cluster and a loaded output must
+# each fail, and the unspoiled layout must pass
+spare-check-negative: $(SPARE_DEF)
+	python3 tests/spare_check_bad_inputs.py --def $(SPARE_DEF) $(SPARE_ARGS) --work $(SPARE_WORK)/bad_inputs
+
+# Macros of the ECO against the base
+MACRO_BASE ?= $(BUILD)/route/beamish_tph.def
+MACRO_DEF ?= $(ECO_DIR)/beamish_tph.def
+macro-check: $(MACRO_BASE) $(MACRO_DEF)
+	python3 checks/macro_check.py --base $(MACRO_BASE) --def $(MACRO_DEF) --lef $(LAYOUT_LEFS)
+
+# A macro moved by one site must fail
+macro-check-negative: $(MACRO_BASE) $(MACRO_DEF)
+	python3 tests/macro_check_bad_inputs.py --base $(MACRO_BASE) --def $(MACRO_DEF) --lef $(LAYOUT_LEFS) \
+		--work $(BUILD)/macro_check/bad_inputs

@@ -702,6 +702,10 @@ short wires. Of the 60 nodes, 50 get a cluster, which makes 1,200 spare cells
 of 144 um2, 1.8% of the standard-cell area at placement. That lies in the 1
 to 3% that a production block carries. The flow fails if it places another number of clusters than the
 plan gives, or if a register on the rows is out of reach at placement.
+Registers are kept out of the channels and their mouths as well: a register
+that legalization puts there is moved just outside and legalized again, since
+the closed end of a bank channel lies more than 40 um from any row that a
+spare may use.
 
 Every input of a spare is tied low by one of the two tie-low cells of its
 cluster, and every output is left open. The tie-high cell gives a fix a

@@ -8,6 +8,7 @@ set out $::env(OUT)
 read_db $out/3_stitch.odb
 read_constraints $::env(SDC) $out/3_place_sdc.log
 source $platform_dir/setRC.tcl
+pad_cells
 
 # Port buffers
 # A port that meets logic directly gets a buffer of its own, so that the pin's
@@ -59,6 +60,77 @@ repair_timing -setup
 unset_dont_use [get_lib_cells -quiet {*_ASAP7_75t_SL}]
 set_dont_use [get_lib_cells -quiet {DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL}]
 repair_timing -setup
+
+
+detailed_placement
+
+# Registers out of the channels
+# The macro channels and their mouths are kept for the macros' pin wiring and
+# hold buffers, and spare cells may not stand there. A register that
+# legalization put inside one is moved just past the nearest edge of its
+# blockage onto the rows and legalized again there, within reach of a spare
+# cluster.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set channels {}
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+        set box [$blockage getBBox]
+        lappend channels [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+set row_boxes [lmap row [$block getRows] {
+    set box [$row getBBox]
+    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}]
+proc inside {x y boxes} {
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+            return 1
+        }
+    }
+    return 0
+}
+set moved_registers 0
+set gap [expr {round(0.6 * $dbu)}]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock] || [$inst isFixed]} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    set cx [expr {$x + [$master getWidth] / 2}]
+    set cy [expr {$y + [$master getHeight] / 2}]
+    if {![inside $cx $cy $channels]} {
+        continue
+    }
+    set best ""
+    foreach box $channels {
+        lassign $box x0 y0 x1 y1
+        if {!($cx >= $x0 && $cx < $x1 && $cy >= $y0 && $cy < $y1)} {
+            continue
+        }
+        foreach target [list [list [expr {$x0 - $gap}] $cy] [list [expr {$x1 + $gap}] $cy] \
+                [list $cx [expr {$y0 - $gap}]] [list $cx [expr {$y1 + $gap}]]] {
+            lassign $target tx ty
+            if {[inside $tx $ty $channels] || ![inside $tx $ty $row_boxes]} {
+                continue
+            }
+            set distance [expr {abs($tx - $cx) + abs($ty - $cy)}]
+            if {$best eq "" || $distance < [lindex $best 0]} {
+                set best [list $distance $tx $ty]
+            }
+        }
+    }
+    if {$best eq ""} {
+        fail "register [$inst getName] lies in a macro channel with no rows outside it nearby"
+    }
+    lassign $best distance tx ty
+    $inst setLocation [expr {$tx - [$master getWidth] / 2}] [expr {$ty - [$master getHeight] / 2}]
+    incr moved_registers
+}
+puts "place: $moved_registers registers moved out of the macro channels"
 
 detailed_placement
 check_placement -verbose
