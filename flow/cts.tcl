@@ -9,6 +9,7 @@ set out $::env(OUT)
 read_db $::env(PLACED)
 read_modes 4_cts
 source $platform_dir/setRC.tcl
+pad_cells
 
 # Clock wires
 # The platform's clock estimate is 51 ohm/um, a mix of the lower layers. The

@@ -12,6 +12,7 @@ set ::clock_tree_built 1
 read_modes 7_eco
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
+pad_cells
 set block [ord::get_db_block]
 set db [ord::get_db]
 

@@ -31,3 +31,15 @@ set_dont_use $slvt_cells
 # Flops without a scan twin, and the delay cells, which are for hold repair.
 set_dont_use {DFFHQx4_ASAP7_75t_R DFFLQx4_ASAP7_75t_R DFFASRHQNx1_ASAP7_75t_R}
 set_dont_use {HB*_ASAP7_75t_*}
+
+# Cell padding
+# SDFHx1's M2 obstruction ends 16 nm inside its left edge, on a track. A
+# neighbour's pin whose via sits in the last column before that edge ends
+# its M2 29 nm short of it, inside M2's 31 nm end-of-line keep-out, and the
+# router cannot always enter that pin another way. One free site on the
+# flop's left keeps every such via clear. Every other cell's M2 stays at
+# least 18 nm inside its edges. Called once the database is read, since the
+# padding names masters.
+proc pad_cells {} {
+    set_placement_padding -masters SDFHx1_ASAP7_75t_R -left 1
+}

@@ -17,6 +17,9 @@ set_wire_rc -clock -layer M5
 # and M9 carry the grid alone.
 set_routing_layers -signal M2-M7 -clock M2-M7
 
+# Padding for the legalization after repair
+pad_cells
+
 # Global route
 # It stops on any overflow left, so that detailed routing never starts on a
 # congested plan.
