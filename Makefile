@@ -13,6 +13,7 @@ include tools/tools.mk
 -include checks/checks.mk
 -include eco/eco.mk
 -include flow/handoff.mk
+-include flow/probe.mk
 
 clean:
 	rm -rf $(BUILD)/*
@@ -44,6 +45,8 @@ own-checks: gds
 	$(MAKE) --no-print-directory post-route-negative
 	$(MAKE) --no-print-directory slvt-check slvt-check-negative
 	$(MAKE) --no-print-directory floorplan-check floorplan-check-negative
+	$(MAKE) --no-print-directory spare-check spare-check-negative
+	$(MAKE) --no-print-directory route-probe
 
 eco-own-checks: eco-gds
 	$(MAKE) --no-print-directory kit-check kit-check-negative
@@ -55,6 +58,7 @@ eco-own-checks: eco-gds
 		CLOCK_CHECK_DIR=$(BUILD)/eco/clock_check CLOCK_CHECK_FLOW_HOME=$(abspath $(KIT_HOME))
 	$(MAKE) --no-print-directory slvt-check SLVT_DEF=$(ECO_DIR)/beamish_tph.def
 	python3 checks/floorplan_check.py --routed --def $(ECO_DIR)/beamish_tph.def --chains $(PLACE_DIR)/scan_chains.txt
+	$(MAKE) --no-print-directory eco-spare-check macro-check macro-check-negative
 	$(MAKE) --no-print-directory handoff handoff-check handoff-check-negative
 
 # The ECO netlist against the base's synthesized netlist, in functional mode
@@ -71,5 +75,5 @@ eco-equiv-negative: $(ECO_DIR)/beamish_tph.v $(SYN_DIR)/beamish_tph.v
 			> $(ECO_EQUIV_DIR)_negative/run.log 2>&1; then \
 		echo "MISSED: an XOR turned into an XNOR passed the equivalence check"; exit 1; \
 	else \
-		echo "caught: $$(grep -m1 'equiv: FAIL' $(ECO_EQUIV_DIR)_negative/run.log)"; \
+		echo "caught: $$(grep -m1 'equiv: FAIL' $(ECO_EQUIV_DIR)_negative/run.log | sed "s|$$(readlink -f $(BUILD))/|$(BUILD)/|g")"; \
 	fi

@@ -35,8 +35,10 @@ foreach sdc $::env(SDC) {
 }
 
 # Parasitics
-# Extracted from the routed metal; a layout without wires is estimated from
-# its placement and says so.
+# Extracted from the routed metal with the vias' resistance, as after routing
+# and at sign-off; a layout without wires is estimated from its placement and
+# says so.
+source [file join [file dirname [info script]] .. flow extracted.tcl]
 set block [ord::get_db_block]
 set routed 0
 foreach bterm [$block getBTerms] {
@@ -47,6 +49,7 @@ foreach bterm [$block getBTerms] {
 }
 if {$routed} {
     set spef [file rootname $::env(REPORT)].spef
+    set_via_resistance
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $spef
     read_spef $spef

@@ -7,12 +7,22 @@ import re
 import shlex
 import subprocess
 import sys
+import tempfile
+from decimal import Decimal, InvalidOperation
 
 DESIGN = "beamish_tph"
 CORNERS = ("ss", "tt", "ff")
-VIEWS = [".gds", ".lef", ".v", ".spef", "_func.sdc", "_shift.sdc"] + [f"_{corner}.lib" for corner in CORNERS]
-LIBERTY_SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "handoff_liberty.tcl")
+SHIFT_CORNERS = ("ss", "ff")
+VIEWS = ([".gds", ".lef", ".v", ".spef", "_func.sdc", "_shift.sdc", "_spares.txt"]
+         + [f"_{corner}.lib" for corner in CORNERS] + [f"_shift_{corner}.lib" for corner in SHIFT_CORNERS])
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+LIBERTY_SCRIPT = os.path.join(ROOT, "checks", "handoff_liberty.tcl")
+SCAN_PAIR_SCRIPT = os.path.join(ROOT, "flow", "handoff_scan_pair.tcl")
 TIMER_SECONDS = 600
+
+# Spare masters by the kind in the instance name
+SPARE_MASTERS = {"dff": "DFFHQNx1", "nand": "NAND2x1", "nor": "NOR2x1", "inv": "INVx1", "aoi": "AOI22x1",
+                 "oai": "OAI22x1", "xor": "XOR2x2", "buf": "BUFx2", "tiehi": "TIEHIx1", "tielo": "TIELOx1"}
 
 # DEF orientations as (x, y) maps, after OpenDB's R0, R180, R90, R270, MY, MX, MYR90, MXR90
 ORIENTATIONS = {
@@ -108,14 +118,40 @@ def parse_def_pin(words):
     return name, pin
 
 
+def parse_def_component(words):
+    name, master = words[1], words[2]
+    for index in range(3, len(words) - 6):
+        if words[index] == "+" and words[index + 1] in ("PLACED", "FIXED", "COVER"):
+            opening, x, y, closing, orientation = words[index + 2:index + 7]
+            if opening != "(" or closing != ")" or orientation not in ORIENTATIONS:
+                raise Unparsed(f"DEF component {name}, placement")
+            return {"master": master, "x": int(x), "y": int(y), "orientation": orientation}
+    return {"master": master, "x": None, "y": None, "orientation": "unplaced"}
+
+
 def read_def(path):
     units = die = None
     pins = {}
-    section = ended = False
+    spares = {}
+    section = ended = components = components_read = False
     record = []
     with open(path) as stream:
         for line in stream:
             words = line.split()
+            if components:
+                if words[:2] == ["END", "COMPONENTS"]:
+                    components, components_read = False, True
+                    continue
+                for word in words:
+                    if word != ";":
+                        record.append(word)
+                        continue
+                    if len(record) < 3 or record[0] != "-":
+                        raise Unparsed(f"DEF component record {' '.join(record[:6])}")
+                    if record[1].startswith("spare_"):
+                        spares[record[1]] = parse_def_component(record)
+                    record = []
+                continue
             if not section:
                 if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
                     units = int(words[3])
@@ -123,6 +159,8 @@ def read_def(path):
                     numbers = [int(word) for word in words if re.fullmatch(r"-?\d+", word)]
                     xs, ys = numbers[0::2], numbers[1::2]
                     die = (min(xs), min(ys), max(xs), max(ys))
+                elif words[:1] == ["COMPONENTS"]:
+                    components = True
                 elif words[:1] == ["PINS"]:
                     section = True
                 continue
@@ -136,13 +174,17 @@ def read_def(path):
                     record = []
                 else:
                     record.append(word)
-    if units is None or die is None or not ended or record:
-        raise Unparsed(f"{path}: UNITS, DIEAREA or a whole PINS section is missing")
-    # Shapes from the die's lower-left corner, as the abstract gives them
+    if units is None or die is None or not ended or not components_read or record:
+        raise Unparsed(f"{path}: UNITS, DIEAREA or a whole COMPONENTS or PINS section is missing")
+    # Shapes and places from the die's lower-left corner, as the abstract gives them
     for pin in pins.values():
         pin["shapes"] = {(layer, x1 - die[0], y1 - die[1], x2 - die[0], y2 - die[1])
                          for layer, x1, y1, x2, y2 in pin["shapes"]}
-    return units, (die[2] - die[0], die[3] - die[1]), pins
+    for spare in spares.values():
+        if spare["x"] is not None:
+            spare["x"] = Decimal(spare["x"] - die[0]) / units
+            spare["y"] = Decimal(spare["y"] - die[1]) / units
+    return units, (die[2] - die[0], die[3] - die[1]), pins, spares
 
 
 # LEF abstract
@@ -264,6 +306,61 @@ def check_lef(report, path, units, size, def_pins):
                  or f"{len(common)} pins with the DEF's shapes, layers and edges")
 
 
+# Spare-cell map
+
+def read_spare_map(path):
+    spares = {}
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if len(words) != 5 or not words[0].startswith("spare_") or words[4] not in ORIENTATIONS:
+                raise Unparsed(f"{path} line {number}: {line.strip()}")
+            try:
+                x, y = Decimal(words[2]), Decimal(words[3])
+            except InvalidOperation:
+                raise Unparsed(f"{path} line {number}: {line.strip()}")
+            if words[0] in spares:
+                raise Unparsed(f"{path} line {number}: {words[0]} listed twice")
+            spares[words[0]] = {"master": words[1], "x": x, "y": y, "orientation": words[4]}
+    return spares
+
+
+def place_of(spare):
+    if spare["x"] is None:
+        return f"{spare['master']} unplaced"
+    return f"{spare['master']} at ({spare['x']:f}, {spare['y']:f}) {spare['orientation']}"
+
+
+def check_spares(report, path, def_spares):
+    mapped = read_spare_map(path)
+    report.check("spares present", bool(mapped) and bool(def_spares),
+                 f"{len(mapped)} spare cells in the map, {len(def_spares)} spare_* components in the DEF"
+                 + ("" if mapped and def_spares else "; a layout without spare cells is not the hand-off layout"))
+
+    missing = set(def_spares) - set(mapped)
+    extra = set(mapped) - set(def_spares)
+    moved = [f"{name} is {place_of(mapped[name])} in the map, {place_of(def_spares[name])} in the DEF"
+             for name in sorted(set(mapped) & set(def_spares)) if mapped[name] != def_spares[name]]
+    report.check("spares match", not missing and not extra and not moved,
+                 "; ".join(([f"missing from the map: {listed(missing)}"] if missing else [])
+                           + ([f"not in the DEF: {listed(extra)}"] if extra else []) + moved[:8])
+                 or f"{len(mapped)} spare cells with the DEF's masters, places and orientations")
+
+    wrong = []
+    for name, spare in sorted(def_spares.items()):
+        kind = re.fullmatch(r"spare_c\d+_([a-z]+)\d+", name)
+        wanted = SPARE_MASTERS.get(kind.group(1)) if kind else None
+        if wanted is None:
+            wrong.append(f"{name} has no known kind")
+        elif not spare["master"].startswith(wanted + "_ASAP7_75t_"):
+            wrong.append(f"{name} is {spare['master']}, not {wanted}")
+        elif spare["x"] is None:
+            wrong.append(f"{name} is not placed")
+    report.check("spare masters", not wrong, "; ".join(wrong[:8]) or f"{len(def_spares)} spare cells of their kind's master")
+
+
 # Netlist ports
 
 def read_netlist_ports(path):
@@ -342,16 +439,120 @@ def read_buses(text):
     return buses
 
 
+def fastest_scan_output(text, scan_outputs):
+    values = []
+    for pin in scan_outputs:
+        start = text.find(f'pin("{pin}")')
+        if start >= 0:
+            end = text.find("pin(", start + 4)
+            values += [float(value) for value in re.findall(
+                r'timing_type\s*:\s*rising_edge\s*;.*?cell_rise\s*\(\w+\)\s*\{\s*values\s*\(\s*"([-\d.eE+]+)',
+                text[start:end if end > 0 else len(text)], flags=re.S)]
+    return min(values) if values else None
+
+
 def fastest_clock_to_output(text):
     pattern = r'related_pin\s*:\s*"clk_core"\s*;\s*timing_type\s*:\s*rising_edge\s*;.*?cell_rise\s*\(\w+\)\s*\{\s*values\s*\(\s*"([-\d.eE+]+)'
     values = [float(value) for value in re.findall(pattern, text, flags=re.S)]
     return min(values) if values else None
 
 
-def check_liberty(report, corner, path, timer, netlist_ports, power_pins):
+def run_timer(timer, script, environment):
+    """Standard output of a timer session, or None and the reason it gave none."""
+    try:
+        result = subprocess.run(shlex.split(timer) + [script], env=dict(os.environ, **environment),
+                                capture_output=True, text=True, timeout=TIMER_SECONDS)
+    except subprocess.TimeoutExpired:
+        return None, f"the timer took over {TIMER_SECONDS} s"
+    except OSError as error:
+        return None, f"the timer did not start: {error}"
+    lines = result.stdout.splitlines()
+    if result.returncode != 0 or not any(line.endswith(": end") for line in lines):
+        failed = [line for line in lines if "FAIL" in line or "ERROR" in line] or (lines + result.stderr.splitlines())[-3:]
+        return None, f"exit {result.returncode}: {' | '.join(failed)}"
+    return lines, None
+
+
+def pin_timing(text, pin):
+    """(related pin, timing type) of every timing group of one pin of the view."""
+    start = text.find(f'pin("{pin}")')
+    if start < 0:
+        return None
+    depth = 0
+    for end in range(text.index("{", start), len(text)):
+        depth += {"{": 1, "}": -1}.get(text[end], 0)
+        if depth == 0:
+            break
+    body = text[start:end]
+    return set(re.findall(r'timing\s*\(\s*\)\s*\{\s*related_pin\s*:\s*"(\w+)"\s*;\s*timing_type\s*:\s*(\w+)\s*;', body))
+
+
+def check_scan_arcs(report, view, text, scan_inputs, scan_outputs, clocks):
+    wrong = []
+    for pin in scan_inputs:
+        arcs = pin_timing(text, pin)
+        for kind in ("setup_rising", "hold_rising"):
+            if arcs is None or not any(related in clocks and found == kind for related, found in arcs):
+                wrong.append(f"{pin} has no {kind.split('_')[0]} arc to a clock")
+    for pin in scan_outputs:
+        arcs = pin_timing(text, pin)
+        if arcs is None or not any(related in clocks and found == "rising_edge" for related, found in arcs):
+            wrong.append(f"{pin} has no clock-to-output arc")
+    report.check(f"liberty {view} scan arcs", scan_inputs and scan_outputs and not wrong,
+                 "; ".join(wrong[:8]) or f"setup and hold at {len(scan_inputs)} scan inputs, "
+                 f"clock to output at {len(scan_outputs)} scan outputs")
+
+
+def check_scan_pair(report, view, path, lefs, timer, scan_inputs, scan_outputs, clocks):
+    """Hand a chain from one copy of the view to another, and time the hand-over."""
+    width = len(scan_inputs)
+    if width == 0 or len(scan_outputs) != width:
+        report.check(f"liberty {view} scan hand-over", False, f"{width} scan inputs, {len(scan_outputs)} scan outputs")
+        return
+    periods = " and ".join(f"{clock} at {float(period):g} ps" for clock, period in sorted(clocks.items()))
+    with tempfile.TemporaryDirectory() as folder:
+        netlist = os.path.join(folder, "scan_pair.v")
+        with open(netlist, "w") as stream:
+            stream.write(f"module scan_pair ({', '.join(sorted(clocks))}, scan_in, scan_out);\n"
+                         + "".join(f"  input {clock};\n" for clock in sorted(clocks))
+                         + f"  input [{width - 1}:0] scan_in;\n  output [{width - 1}:0] scan_out;\n"
+                         f"  wire [{width - 1}:0] link;\n")
+            for name, into, out in (("first", "scan_in", "link"), ("second", "link", "scan_out")):
+                pins = "".join(f".{clock}({clock}), " for clock in sorted(clocks))
+                stream.write(f"  {DESIGN} {name} ({pins}.scan_in({into}), .scan_out({out}));\n")
+            stream.write("endmodule\n")
+        lines, problem = run_timer(timer, SCAN_PAIR_SCRIPT, {
+            "LIBERTY": path, "NETLIST": netlist, "TECH_LEF": lefs[0], "ABSTRACT": lefs[1],
+            "CLOCKS": " ".join(f"{clock} {period}" for clock, period in sorted(clocks.items()))})
+    if problem:
+        report.check(f"liberty {view} scan hand-over", False, problem)
+        return
+    slacks = {}
+    for line in lines:
+        found = re.fullmatch(r"scan-pair: second/(\S+) setup (\S+) hold (\S+)", line)
+        if found:
+            slacks[found.group(1)] = tuple(float(value) if re.fullmatch(r"-?[\d.]+(e[-+]?\d+)?", value) else None
+                                          for value in found.group(2, 3))
+    wrong = []
+    for pin in sorted(set(scan_inputs) | set(slacks)):
+        setup, hold = slacks.get(pin, (None, None))
+        for side, slack in (("setup", setup), ("hold", hold)):
+            if slack is None or abs(slack) > 1e6:
+                wrong.append(f"{pin} {side} unchecked")
+            elif slack < 0:
+                wrong.append(f"{pin} {side} {slack:.1f} ps")
+    if not wrong and len(slacks) != width:
+        wrong.append(f"{len(slacks)} scan inputs timed of {width}")
+    report.check(f"liberty {view} scan hand-over", not wrong,
+                 "; ".join(wrong[:8]) or f"{width} chains handed from one copy to the next, {periods}, "
+                 f"worst setup {min(setup for setup, _ in slacks.values()):.1f} ps, "
+                 f"worst hold {min(hold for _, hold in slacks.values()):.1f} ps")
+
+
+def check_liberty(report, view, path, timer, netlist_ports, power_pins):
     cell, ports, problem = read_in_timer(timer, path)
-    expected_cell = f"{DESIGN}_{corner}/{DESIGN}"
-    report.check(f"liberty {corner} load", problem is None and cell == expected_cell,
+    expected_cell = f"{DESIGN}_{view}/{DESIGN}"
+    report.check(f"liberty {view} load", problem is None and cell == expected_cell,
                  problem or f"cell {cell}" + ("" if cell == expected_cell else f", not {expected_cell}"))
     if problem is not None:
         return None
@@ -362,7 +563,7 @@ def check_liberty(report, corner, path, timer, netlist_ports, power_pins):
     extra = set(ports) - set(expected)
     turned = [f"{name} {ports[name]} against {expected[name]}" for name in sorted(set(expected) & set(ports))
               if ports[name] != expected[name]]
-    report.check(f"liberty {corner} ports", not missing and not extra and not turned,
+    report.check(f"liberty {view} ports", not missing and not extra and not turned,
                  f"{len(ports)} ports against the netlist's {len(expected)} with supplies"
                  + (f"; missing from the view: {listed(missing)}" if missing else "")
                  + (f"; not in the netlist: {listed(extra)}" if extra else "")
@@ -384,8 +585,22 @@ def check_liberty(report, corner, path, timer, netlist_ports, power_pins):
                          f"not {direction} [{span[0]}:{span[1]}]")
     wrong += [f"{name} is a bus in the view only" for name in sorted(set(buses) - set(netlist_ports))]
     count = sum(span is not None for _, span in netlist_ports.values())
-    report.check(f"liberty {corner} buses", not wrong, "; ".join(wrong[:8]) or f"{count} buses with the netlist's ranges")
-    return fastest_clock_to_output(text)
+    report.check(f"liberty {view} buses", not wrong, "; ".join(wrong[:8]) or f"{count} buses with the netlist's ranges")
+    return text
+
+
+def read_shift_clocks(path):
+    clocks = {}
+    with open(path) as stream:
+        for line in stream:
+            found = re.match(r"create_clock\s+-name\s+(\w+)\s+-period\s+([\d.]+)\s+\[get_ports\s+\{?(\w+)\}?\]", line)
+            if found:
+                if found.group(1) != found.group(3):
+                    raise Unparsed(f"{path}: clock {found.group(1)} is on port {found.group(3)}")
+                clocks[found.group(1)] = found.group(2)
+    if not clocks:
+        raise Unparsed(f"{path}: no create_clock on a port")
+    return clocks
 
 
 def main():
@@ -393,6 +608,7 @@ def main():
     parser.add_argument("--dir", required=True, help="folder of the hand-off views")
     parser.add_argument("--def", dest="def_file", required=True, help="routed DEF")
     parser.add_argument("--timer", required=True, help="command that runs a Tcl script in the timer")
+    parser.add_argument("--tech-lef", required=True, help="technology LEF, under the abstract in timer read-backs")
     args = parser.parse_args()
     report = Report()
 
@@ -401,9 +617,11 @@ def main():
     report.check("views present", not absent, f"missing or empty: {listed(absent)}" if absent else f"{len(VIEWS)} files")
 
     try:
-        units, size, def_pins = read_def(args.def_file)
+        units, size, def_pins, def_spares = read_def(args.def_file)
         if os.path.isfile(paths[".lef"]):
             check_lef(report, paths[".lef"], units, size, def_pins)
+        if os.path.isfile(paths["_spares.txt"]):
+            check_spares(report, paths["_spares.txt"], def_spares)
 
         netlist_ports = read_netlist_ports(paths[".v"])
         signal_pins = {name: pin["direction"].lower() for name, pin in def_pins.items()
@@ -418,8 +636,25 @@ def main():
         fastest = {}
         for corner in CORNERS:
             if os.path.isfile(paths[f"_{corner}.lib"]):
-                fastest[corner] = check_liberty(report, corner, paths[f"_{corner}.lib"], args.timer,
-                                                netlist_ports, power_pins)
+                text = check_liberty(report, corner, paths[f"_{corner}.lib"], args.timer, netlist_ports, power_pins)
+                fastest[corner] = text and fastest_clock_to_output(text)
+
+        # Shift views
+        scan_inputs = sorted(name for name, way in bits.items() if name.startswith("scan_in") and way == "input")
+        scan_outputs = sorted(name for name, way in bits.items() if name.startswith("scan_out") and way == "output")
+        clocks = read_shift_clocks(paths["_shift.sdc"]) if os.path.isfile(paths["_shift.sdc"]) else {}
+        fastest_shift = {}
+        for corner in SHIFT_CORNERS:
+            view, path = f"shift_{corner}", paths[f"_shift_{corner}.lib"]
+            if not os.path.isfile(path):
+                continue
+            text = check_liberty(report, view, path, args.timer, netlist_ports, power_pins)
+            if text is None:
+                continue
+            fastest_shift[corner] = fastest_scan_output(text, scan_outputs)
+            check_scan_arcs(report, view, text, scan_inputs, scan_outputs, clocks)
+            check_scan_pair(report, view, path, (args.tech_lef, paths[".lef"]), args.timer,
+                            scan_inputs, scan_outputs, clocks)
     except (Unparsed, ValueError, IndexError) as error:
         report.check("views parsed", False, f"unparsed {error}")
         return 1
@@ -432,6 +667,10 @@ def main():
     shown = ", ".join(f"{corner} {value} ps" for corner, value in zip(CORNERS, order))
     report.check("corner order", None not in order and order[0] > order[1] > order[2],
                  f"fastest clk_core clock-to-output: {shown}")
+    order = [fastest_shift.get(corner) for corner in SHIFT_CORNERS]
+    shown = ", ".join(f"{corner} {value} ps" for corner, value in zip(SHIFT_CORNERS, order))
+    report.check("shift corner order", None not in order and order[0] > order[1],
+                 f"fastest scan_out clock-to-output: {shown}")
 
     print(f"handoff-check: {'FAIL' if report.failures else 'PASS'}, {report.failures} failed")
     return 1 if report.failures else 0

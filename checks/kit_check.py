@@ -2,6 +2,7 @@
 """Hold a copy of the ASAP7 platform to the kit update, against the installed platform."""
 
 import argparse
+import glob
 import gzip
 import itertools
 import os
@@ -15,6 +16,7 @@ from decimal import Decimal
 METAL_FACTORS = {metal: Decimal("1.10") for metal in (1, 2, 3)}
 METAL_FACTORS.update({metal: Decimal("1.06") for metal in (4, 5, 6, 7)})
 SCALED_FILES = {"lib", "setRC.tcl", "rcx_patterns.rules"}
+EDITED_FOLDERS = {"lib", "lef"}
 SECTIONS = {"OVER", "UNDER", "DIAGUNDER", "OVERUNDER", "RESOVER"}
 
 SURVEY = re.compile(r'^[ \t]*(?:cell\s*\(\s*"?([\w.]+)"?\s*\)|function\s*:\s*"([^"]*)"'
@@ -269,6 +271,99 @@ def check_liberty(installed, copy, withdrawn_list, jobs):
                 problem(message)
     print(f"kit_check: {len(common)} Liberty files, {len(set(expected))} cells withdrawn, "
           f"{kept} cells kept, {len(different)} files rewritten and compared")
+    return set(expected)
+
+
+# Cell LEFs
+# The cell LEFs are those that config.mk names, but the technology LEF; a
+# make variable in a name, such as the Vt tag, fits any installed file.
+def cell_lefs(platform):
+    names = set()
+    for line in read_text(os.path.join(platform, "config.mk")).splitlines():
+        if re.match(r"\s*export\s+TECH_LEF\b", line):
+            continue
+        for reference in re.findall(r"\$\(PLATFORM_DIR\)/lef/(\S+?\.lef)\b", line):
+            pattern = re.sub(r"\$\([^)]*\)", "*", reference)
+            found = glob.glob(os.path.join(platform, "lef", pattern))
+            if not found:
+                raise Unreadable(f"config.mk names lef/{reference}, which is not installed")
+            names.update(os.path.basename(path) for path in found)
+    if not names:
+        raise Unreadable(f"{platform}/config.mk names no cell LEF")
+    return sorted(names)
+
+
+def lef_macros(text, path):
+    """MACRO names in order, each with its first line and the line after its END, blank lines after it included."""
+    lines = text.splitlines(keepends=True)
+    macros = []
+    inside = None
+    for number, line in enumerate(lines):
+        words = line.split()
+        if inside is None:
+            if words[:1] == ["MACRO"]:
+                if len(words) != 2:
+                    raise Unreadable(f"{path} line {number + 1}: {line.strip()}")
+                inside = (words[1], number)
+        elif words[:1] == ["MACRO"]:
+            raise Unreadable(f"{path} line {number + 1}: MACRO inside MACRO {inside[0]}")
+        elif words == ["END", inside[0]]:
+            end = number + 1
+            if end < len(lines) and not lines[end].strip():
+                end += 1
+            macros.append((inside[0], inside[1], end))
+            inside = None
+    if inside is not None:
+        raise Unreadable(f"{path}: MACRO {inside[0]} has no END")
+    return lines, macros
+
+
+def check_lef(installed, copy, withdrawn):
+    named = cell_lefs(installed)
+    for name in sorted(set(os.listdir(os.path.join(installed, "lef"))) | set(os.listdir(os.path.join(copy, "lef")))):
+        if name in named:
+            continue
+        source, target = os.path.join(installed, "lef", name), os.path.join(copy, "lef", name)
+        if not os.path.exists(target) or os.path.realpath(target) != os.path.realpath(source):
+            problem(f"lef/{name} of the copy is not the installed one")
+
+    found = set()
+    kept = rewritten = 0
+    for name in named:
+        source, target = os.path.join(installed, "lef", name), os.path.join(copy, "lef", name)
+        if not os.path.isfile(target):
+            problem(f"lef/{name} is missing from the copy")
+            continue
+        lines, macros = lef_macros(read_text(source), source)
+        gone = [(start, end) for macro, start, end in macros if macro in withdrawn]
+        found.update(macro for macro, _, _ in macros if macro in withdrawn)
+        wanted = [macro for macro, _, _ in macros if macro not in withdrawn]
+        kept += len(wanted)
+        if os.path.realpath(target) != os.path.realpath(source):
+            rewritten += 1
+        copy_lines, copy_macros = lef_macros(read_text(target), target)
+        after = [macro for macro, _, _ in copy_macros]
+        left = [macro for macro in after if macro in withdrawn]
+        if left:
+            problem(f"withdrawn MACRO(s) left in lef/{name}: {', '.join(left)}")
+        if [macro for macro in after if macro not in withdrawn] != wanted:
+            lost = sorted(set(wanted) - set(after))
+            problem(f"lef/{name} does not keep the other {len(wanted)} MACROs as installed"
+                    + (f", missing {', '.join(lost[:5])}" if lost else ""))
+        expected = []
+        position = 0
+        for start, end in gone:
+            expected += lines[position:start]
+            position = end
+        expected += lines[position:]
+        if copy_lines != expected:
+            line = next((index for index, (a, b) in enumerate(zip(copy_lines, expected)) if a != b),
+                        min(len(copy_lines), len(expected))) + 1
+            problem(f"lef/{name} differs from the installed file beyond the withdrawn MACROs, first at line {line}")
+    for cell in sorted(withdrawn - found):
+        problem(f"withdrawn cell {cell} has no MACRO in the installed cell LEFs")
+    print(f"kit_check: {len(named)} cell LEFs named by config.mk, {len(found)} MACROs withdrawn, "
+          f"{kept} kept, {rewritten} files rewritten and compared")
 
 
 def number(text):
@@ -374,7 +469,7 @@ def check_rules(installed, copy):
 
 def check_links(installed, copy):
     for name in sorted(set(os.listdir(installed)) | set(os.listdir(copy))):
-        if name in SCALED_FILES:
+        if name in SCALED_FILES | EDITED_FOLDERS:
             continue
         source, target = os.path.join(installed, name), os.path.join(copy, name)
         if not os.path.exists(target) or os.path.realpath(target) != os.path.realpath(source):
@@ -391,7 +486,7 @@ def main():
 
     try:
         for folder in (args.installed, args.copy):
-            for name in SCALED_FILES:
+            for name in SCALED_FILES | EDITED_FOLDERS | {"config.mk"}:
                 if not os.path.exists(os.path.join(folder, name)):
                     raise Unreadable(f"{folder} has no {name}")
         if not os.path.isfile(args.withdrawn):
@@ -399,7 +494,8 @@ def main():
         check_links(args.installed, args.copy)
         check_set_rc(args.installed, args.copy)
         check_rules(args.installed, args.copy)
-        check_liberty(args.installed, args.copy, args.withdrawn, args.jobs)
+        withdrawn = check_liberty(args.installed, args.copy, args.withdrawn, args.jobs)
+        check_lef(args.installed, args.copy, withdrawn)
     except Unreadable as error:
         print(f"kit_check: ERROR {error}")
         sys.exit(2)

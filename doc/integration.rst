@@ -27,6 +27,11 @@ View                            Content and how it is made
 ``beamish_tph_ss.lib``,         Timing models of functional mode at SS, TT and FF
 ``_tt.lib``, ``_ff.lib``        (libraries ``beamish_tph_ss``, ``_tt``, ``_ff``; cell
                                 ``beamish_tph``; ps and fF)
+``beamish_tph_shift_ss.lib``,   Timing models of scan shift at SS and FF (libraries
+``_shift_ff.lib``               ``beamish_tph_shift_ss``, ``_shift_ff``; cell
+                                ``beamish_tph``), for timing the chip's scan chains
+``beamish_tph_spares.txt``      Spare-cell map: one line per spare instance with its
+                                master, place and orientation
 ``beamish_tph.v``               Netlist of the routed database, macros as cells, without
                                 fill and taps
 ``beamish_tph.spef``            Parasitics extracted with the updated kit's rules. One
@@ -37,8 +42,8 @@ View                            Content and how it is made
 =============================== ==========================================================
 
 Each Liberty view is written in a session that loads only its own corner's
-libraries, with the extracted SPEF and the functional SDC without its
-``set_driving_cell`` line. With several corners loaded, the fast view would
+libraries, with the extracted SPEF and its mode's SDC without the
+``set_driving_cell`` lines. With several corners loaded, the fast view would
 take the slow corner's clock-to-output and hide hold misses at the chip
 level, and a driving cell in the SDC would be counted into every arc and
 again by the chip's own driver. The arcs carry the block's 5% OCV derate and
@@ -46,14 +51,24 @@ the macros' 10% derate, so the chip should not derate the block again. The
 clock tree's insertion delay is part of the model. The fastest ``clk_core``
 clock-to-output is about 413 ps at SS, 293 ps at TT and 225 ps at FF.
 
-Shift is not characterised. In the views ``scan_en`` and ``scan_mode`` are
-held low, as in functional use. Timing exceptions that name internal pins
+In the functional views ``scan_en`` and ``scan_mode`` are held low, as in
+functional use. Timing exceptions that name internal pins
 (the bounds on the clock crossings and on ``scan_out``) are left out of the
 models, so arcs through them come out tighter, not looser. The APB completer
 has combinational arcs from ``apb_paddr``, ``apb_pwrite``, ``apb_psel``,
 ``apb_penable`` and ``apb_pstrb`` to ``apb_prdata``, ``apb_pready`` and
 ``apb_pslverr``. The ``area`` in the Liberty is the cells' area, so the
 floorplan must take the block's size from the LEF.
+
+The shift views hold ``scan_en`` and ``scan_mode`` high and model both
+clocks at 100 MHz. Each ``scan_in`` bit has setup and hold arcs to the clock
+of its chain, and each ``scan_out`` bit a clock-to-output arc. The fastest
+``scan_out`` clock-to-output is about 413 ps at SS and 225 ps at FF. The
+shift views are meant for the scan ports, and the functional ports should be
+timed from the functional views. When a chain is handed from one copy of the
+block straight into the next, with both copies' clock pins driven in phase,
+the hand-over has a worst hold slack of +135 ps at FF and +269 ps at SS. That
+is the margin left for the chip's clock skew between the two copies.
 
 The SDC files drive the ports with ``BUFx2_ASAP7_75t_R`` and count the port
 delays from the registers' mean clock arrival inside the block. They are for
@@ -85,9 +100,10 @@ running.
 
 The clock trees of the ECO layout give these insertion delays from the clock
 pin to the registers, in functional mode (``make clock-check`` on the ECO,
-run r09). The port budgets below count from the mean arrival at the
-registers, so a chip clock that reaches the pin that much before the edge
-meets them. The macros' clock pins lie 1 to 24 ps after the register mean.
+run r09). They are the release 1.0 layout's figures, and the table will be
+measured again on the release 1.1 layout with its spare cells. The port
+budgets below count from the mean arrival at the registers, so a chip clock
+that reaches the pin that much before the edge meets them. The macros' clock pins lie 1 to 24 ps after the register mean.
 
 ============ ====== =========================== =======
 Clock        Corner Insertion, first to last    Skew
@@ -167,6 +183,23 @@ clock energy, about 5.4 mW per 128x64 register file and 2.7 mW per 256x32
 SRAM at 1 GHz, which is more than the 3 mW and 1.5 mW that the
 specification's IR-drop target assumes.
 
+Spare cells
+-----------
+
+The block holds clusters of spare cells for metal-only changes at the chip
+stage. Each cluster has flops, NAND, NOR, inverter, AOI, OAI, XOR and buffer
+cells with their tie cells, named ``spare_cNN_<kind><k>``. Every input of a
+spare is tied low, including the flops' clock pins, and every output is
+open. ``beamish_tph_spares.txt`` lists them, one line each, for example::
+
+    spare_c00_aoi0 AOI22x1_ASAP7_75t_R 11.124 12.420 N
+
+The place is the instance's origin in um from the die's lower-left corner,
+as in the LEF, and the orientation is the DEF's. ``make handoff-check``
+compares the map with the routed DEF, and fails where a spare is missing,
+added, moved or of another master, and also where the layout has no spare
+cells at all.
+
 Scan
 ----
 
@@ -188,6 +221,15 @@ It raises wire capacitance by 10% on M1 to M3 and by 6% on M4 to M7.
 (``make kit``), and ``make kit-check`` compares the copy with the installed
 kit. The chip must use the same updated kit for its own extraction and timing
 around the block.
+
+The copy drops the withdrawn cells from its Liberty files and their
+``MACRO`` blocks from every cell LEF that the platform's ``config.mk`` names
+(the R, L, SL and SRAM libraries). Every other file of the copy is the
+installed one. The cell GDS libraries are left whole. The GDS merge copies
+only the masters that the routed DEF places, and the withdrawn-cell check on
+the ECO netlist finds none of them, so no withdrawn cell's layout reaches
+``beamish_tph.gds``. The ECO stage itself reads no LEF, since it starts from
+the routed base's database, which holds its own copies of the masters.
 
 The ECO starts from the routed base and keeps its outline, macros, pins and
 clock tree. It changed the following (run r09).

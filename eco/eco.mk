@@ -26,14 +26,17 @@ KIT_CHECK = python3 checks/kit_check.py --installed $(KIT_SOURCE) --withdrawn $(
 kit-check: kit
 	$(KIT_CHECK) --copy $(KIT_HOME)/platforms/asap7
 
-# The installed kit in place of the copy must fail on its cells and on its capacitance
+# The installed kit in place of the copy must fail on its cells, its cell
+# LEFs and its capacitance
 kit-check-negative: kit
 	@mkdir -p $(KIT_CHECK_DIR)
 	@if $(KIT_CHECK) --copy $(KIT_SOURCE) > $(KIT_CHECK_DIR)/installed.log 2>&1; then \
 		echo "MISSED: the kit check passed the installed kit"; exit 1; \
 	elif grep -q "^kit_check: FAIL withdrawn cell(s) left in" $(KIT_CHECK_DIR)/installed.log \
+			&& grep -q "^kit_check: FAIL withdrawn MACRO(s) left in lef/" $(KIT_CHECK_DIR)/installed.log \
 			&& grep -q "^kit_check: FAIL .*capacitance not scaled by" $(KIT_CHECK_DIR)/installed.log; then \
 		echo "caught: $$(grep -m1 'withdrawn cell(s) left in' $(KIT_CHECK_DIR)/installed.log | cut -c 1-110) ..."; \
+		echo "caught: $$(grep -m1 'withdrawn MACRO(s) left in lef/' $(KIT_CHECK_DIR)/installed.log | cut -c 1-110) ..."; \
 		echo "caught: $$(grep -m1 'capacitance not scaled by' $(KIT_CHECK_DIR)/installed.log)"; \
 	else \
 		echo "the kit check failed for another reason:"; tail -5 $(KIT_CHECK_DIR)/installed.log; exit 1; \

@@ -3,6 +3,7 @@
 
 import argparse
 import bisect
+import glob
 import gzip
 import os
 import re
@@ -208,6 +209,41 @@ def scale_rules(text):
     return "".join(lines)
 
 
+# Cell LEFs
+# Every LEF that config.mk names, but the technology LEF. A name that holds a
+# make variable, such as the Vt tag, stands for each installed file it fits.
+LEF_REFERENCE = re.compile(r"\$\(PLATFORM_DIR\)/lef/([^\s]+\.lef)")
+MACRO = re.compile(r"^MACRO[ \t]+(\S+)[ \t]*\n.*?^END[ \t]+\1[ \t]*\n(?:[ \t]*\n)?", re.M | re.S)
+
+
+def cell_lefs(source):
+    names = set()
+    for line in read_text(os.path.join(source, "config.mk")).splitlines():
+        if re.match(r"\s*export\s+TECH_LEF\b", line):
+            continue
+        for reference in LEF_REFERENCE.findall(line):
+            pattern = re.sub(r"\$\([^)]*\)", "*", reference)
+            found = glob.glob(os.path.join(source, "lef", pattern))
+            if not found:
+                fail(f"config.mk names lef/{reference}, and no installed LEF fits it")
+            names.update(os.path.basename(path) for path in found)
+    if not names:
+        fail(f"{source}/config.mk names no cell LEF")
+    return sorted(names)
+
+
+def without_macros(text, names):
+    """The LEF text with the MACRO blocks of the given cells taken out, and the names found."""
+    found = set()
+
+    def drop(match):
+        if match.group(1) in names:
+            found.add(match.group(1))
+            return ""
+        return match.group(0)
+    return MACRO.sub(drop, text), found
+
+
 def link_tree(source, target, skip):
     """Link every entry of source into target, but for the names in skip."""
     os.makedirs(target)
@@ -237,7 +273,7 @@ def main():
     out = os.path.realpath(args.out)
     if source.startswith(out + os.sep):
         fail(f"{source} lies inside the kit folder {out}")
-    for name in ("lib", "setRC.tcl", "rcx_patterns.rules"):
+    for name in ("lib", "lef", "config.mk", "setRC.tcl", "rcx_patterns.rules"):
         if not os.path.exists(os.path.join(source, name)):
             fail(f"{source} has no {name}")
     final = os.path.join(out, "platforms", "asap7")
@@ -251,7 +287,7 @@ def main():
     # Liberty files
     # A file with a withdrawn cell is written anew, a link inside lib/ is
     # kept as a link, and any other file is linked to the installed one.
-    link_tree(source, work, {"lib", "setRC.tcl", "rcx_patterns.rules"})
+    link_tree(source, work, {"lib", "lef", "setRC.tcl", "rcx_patterns.rules"})
     libraries = []
     for folder, subfolders, files in os.walk(os.path.join(source, "lib")):
         subfolders.sort()
@@ -284,6 +320,25 @@ def main():
                 os.symlink(path, target)
         list(pool.map(rewrite, jobs))
 
+    # Cell LEFs
+    # A LEF with a withdrawn MACRO is written anew without it, and every other
+    # file of lef/ is linked to the installed one.
+    rewritten = {}
+    for name in cell_lefs(source):
+        kept, found = without_macros(read_text(os.path.join(source, "lef", name)), every_withdrawn)
+        if found:
+            rewritten[name] = (kept, found)
+    lef_found = set().union(*(found for _, found in rewritten.values()))
+    if lef_found != every_withdrawn:
+        fail(f"no MACRO in the cell LEFs for {', '.join(sorted(every_withdrawn - lef_found))}")
+    os.makedirs(os.path.join(work, "lef"))
+    for name in sorted(os.listdir(os.path.join(source, "lef"))):
+        target = os.path.join(work, "lef", name)
+        if name in rewritten:
+            write_text(target, rewritten[name][0])
+        else:
+            os.symlink(os.path.join(source, "lef", name), target)
+
     # Wire capacitance
     write_text(os.path.join(work, "setRC.tcl"), scale_set_rc(read_text(os.path.join(source, "setRC.tcl"))))
     write_text(os.path.join(work, "rcx_patterns.rules"), scale_rules(read_text(os.path.join(source, "rcx_patterns.rules"))))
@@ -294,8 +349,8 @@ def main():
     put_in_place(work, final)
     put_in_place(views, views_final)
     put_in_place(list_final + ".new", list_final)
-    print(f"kit_update: {len(every_withdrawn)} cells withdrawn from {len(jobs)} of {len(libraries)} Liberty files, "
-          f"platform in {final}")
+    print(f"kit_update: {len(every_withdrawn)} cells withdrawn from {len(jobs)} of {len(libraries)} Liberty files "
+          f"and {len(rewritten)} cell LEFs ({', '.join(sorted(rewritten))}), platform in {final}")
 
 
 if __name__ == "__main__":

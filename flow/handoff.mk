@@ -8,6 +8,7 @@ HANDOFF_FLOW_HOME ?= $(abspath $(KIT_HOME))
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_THREADS ?= 4
 HANDOFF_CORNERS := ss tt ff
+HANDOFF_SHIFT_CORNERS := ss ff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 
 HANDOFF_LAYOUT := $(addprefix $(HANDOFF_FROM)/beamish_tph,.odb .def .v .spef .gds .sdc _shift.sdc)
@@ -18,15 +19,19 @@ HANDOFF_LIBRARIES = $(wildcard $(foreach group,SIMPLE AO OA INVBUF,$(foreach vt,
 
 HANDOFF_COPIES := $(addprefix $(HANDOFF_DIR)/beamish_tph,.gds .v .spef _func.sdc _shift.sdc)
 HANDOFF_TIMING := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/beamish_tph_$(corner).lib)
-HANDOFF_VIEWS := $(HANDOFF_COPIES) $(HANDOFF_DIR)/beamish_tph.lef $(HANDOFF_TIMING)
+HANDOFF_SHIFT_TIMING := $(foreach corner,$(HANDOFF_SHIFT_CORNERS),$(HANDOFF_DIR)/beamish_tph_shift_$(corner).lib)
+HANDOFF_VIEWS := $(HANDOFF_COPIES) $(HANDOFF_DIR)/beamish_tph.lef $(HANDOFF_DIR)/beamish_tph_spares.txt \
+	$(HANDOFF_TIMING) $(HANDOFF_SHIFT_TIMING)
 
 .PHONY: handoff handoff-check handoff-check-negative FORCE
 FORCE:
 
-# The corners go as parallel jobs, one session each, also when make itself
-# runs serially.
-handoff: $(HANDOFF_COPIES) $(HANDOFF_DIR)/beamish_tph.lef $(HANDOFF_WORK)/func_views.sdc
-	@$(MAKE) -s --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(if $(filter -j%,$(MAKEFLAGS)),,-j 3) $(HANDOFF_TIMING)
+# The timing views go as parallel jobs, one session each, also when make
+# itself runs serially.
+handoff: $(HANDOFF_COPIES) $(HANDOFF_DIR)/beamish_tph.lef $(HANDOFF_DIR)/beamish_tph_spares.txt \
+		$(HANDOFF_WORK)/func_views.sdc $(HANDOFF_WORK)/shift_views.sdc
+	@$(MAKE) -s --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(if $(filter -j%,$(MAKEFLAGS)),,-j 3) \
+		$(HANDOFF_TIMING) $(HANDOFF_SHIFT_TIMING)
 	@cd $(HANDOFF_DIR) && ls -l $(notdir $(HANDOFF_VIEWS)) | awk '{ printf "handoff: %-24s %10d bytes\n", $$NF, $$5 }'
 
 # Stamp of the layout and libraries
@@ -55,25 +60,41 @@ $(HANDOFF_DIR)/beamish_tph.lef: $(HANDOFF_WORK)/inputs.sha256 flow/handoff_lef.t
 		|| { rm -f $@; grep -h "ERROR" $(HANDOFF_WORK)/lef.log || tail -5 $(HANDOFF_WORK)/lef.log; exit 1; }; \
 	echo "handoff: beamish_tph.lef in $$(( $$(date +%s) - start )) s"
 
+# Spare cells, from the routed DEF
+$(HANDOFF_DIR)/beamish_tph_spares.txt: $(HANDOFF_WORK)/inputs.sha256 flow/handoff_spares.py
+	python3 flow/handoff_spares.py --def $(HANDOFF_FROM)/beamish_tph.def --out $@
+
 # Timing views
 # write_timing_model counts a port's driving cell into every arc of the
-# model, so the views are timed from the functional SDC without it.
-$(HANDOFF_WORK)/func_views.sdc: $(HANDOFF_WORK)/inputs.sha256
-	grep -v '^set_driving_cell' $(HANDOFF_FROM)/beamish_tph.sdc > $@
+# model, so each mode's views are timed from its SDC without it.
+$(HANDOFF_WORK)/func_views.sdc: HANDOFF_SDC = $(HANDOFF_FROM)/beamish_tph.sdc
+$(HANDOFF_WORK)/shift_views.sdc: HANDOFF_SDC = $(HANDOFF_FROM)/beamish_tph_shift.sdc
+$(HANDOFF_WORK)/func_views.sdc $(HANDOFF_WORK)/shift_views.sdc: $(HANDOFF_WORK)/inputs.sha256
+	grep -v '^set_driving_cell' $(HANDOFF_SDC) > $@
 	@if grep -q set_driving_cell $@; then echo "handoff: a set_driving_cell is left in $@"; rm $@; exit 1; fi
 
-$(HANDOFF_DIR)/beamish_tph_%.lib: $(HANDOFF_WORK)/func_views.sdc flow/handoff_lib.tcl
-	@echo "handoff: timing view $*"
+# $(call timing_view,MODE,CORNER), for the view in $@
+define timing_view
+	@echo "handoff: timing view $(@F:.lib=)"
 	@start=$$(date +%s); \
-	CORNER=$* FLOW_HOME=$(HANDOFF_FLOW_HOME) LAYOUT=$(HANDOFF_FROM)/beamish_tph.odb SPEF=$(HANDOFF_FROM)/beamish_tph.spef \
-		SDC=$(HANDOFF_WORK)/func_views.sdc OUT=$(HANDOFF_DIR) THREADS=$(HANDOFF_THREADS) \
-		$(PLACE_ROUTE) flow/handoff_lib.tcl > $(HANDOFF_WORK)/$*.log 2>&1 && grep -q "^handoff: beamish_tph_$*.lib written" $(HANDOFF_WORK)/$*.log \
-		|| { rm -f $@; grep -h "ERROR\|HANDOFF-FAIL" $(HANDOFF_WORK)/$*.log || tail -5 $(HANDOFF_WORK)/$*.log; exit 1; }; \
-	grep -h "^handoff: $* " $(HANDOFF_WORK)/$*.log; \
-	echo "handoff: beamish_tph_$*.lib in $$(( $$(date +%s) - start )) s"
+	MODE=$(1) CORNER=$(2) VIEW=$(@F:.lib=) FLOW_HOME=$(HANDOFF_FLOW_HOME) LAYOUT=$(HANDOFF_FROM)/beamish_tph.odb \
+		SPEF=$(HANDOFF_FROM)/beamish_tph.spef SDC=$(HANDOFF_WORK)/$(1)_views.sdc OUT=$(HANDOFF_DIR) THREADS=$(HANDOFF_THREADS) \
+		$(PLACE_ROUTE) flow/handoff_lib.tcl > $(HANDOFF_WORK)/$(@F:.lib=.log) 2>&1 \
+		&& grep -q "^handoff: $(@F) written" $(HANDOFF_WORK)/$(@F:.lib=.log) \
+		|| { rm -f $@; grep -h "ERROR\|HANDOFF-FAIL" $(HANDOFF_WORK)/$(@F:.lib=.log) || tail -5 $(HANDOFF_WORK)/$(@F:.lib=.log); exit 1; }; \
+	grep -h "^handoff: $(1) $(2) " $(HANDOFF_WORK)/$(@F:.lib=.log); \
+	echo "handoff: $(@F) in $$(( $$(date +%s) - start )) s"
+endef
+
+$(HANDOFF_TIMING): $(HANDOFF_DIR)/beamish_tph_%.lib: $(HANDOFF_WORK)/func_views.sdc flow/handoff_lib.tcl
+	$(call timing_view,func,$*)
+
+$(HANDOFF_SHIFT_TIMING): $(HANDOFF_DIR)/beamish_tph_shift_%.lib: $(HANDOFF_WORK)/shift_views.sdc flow/handoff_lib.tcl
+	$(call timing_view,shift,$*)
 
 # Read-back check
-HANDOFF_CHECK_ARGS = --dir $(HANDOFF_DIR) --def $(HANDOFF_FROM)/beamish_tph.def --timer "$(PLACE_ROUTE)"
+HANDOFF_CHECK_ARGS = --dir $(HANDOFF_DIR) --def $(HANDOFF_FROM)/beamish_tph.def --timer "$(PLACE_ROUTE)" \
+	--tech-lef $(HANDOFF_FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 
 handoff-check: handoff
 	python3 checks/handoff_check.py $(HANDOFF_CHECK_ARGS)

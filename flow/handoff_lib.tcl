@@ -1,8 +1,14 @@
-# Timing view of the routed block at one corner, functional mode
+# Timing view of the routed block in one mode at one corner
 
-# Shift is not characterised. A view holds one mode, and the top is timed in
-# functional mode. A shift view would be made the same way from the shift SDC.
+# A view holds one mode. The functional views time the chip, and the shift
+# views (SS and FF) its scan chains.
+set mode $::env(MODE)
 set corner $::env(CORNER)
+set view $::env(VIEW)
+if {$mode ni {func shift}} {
+    puts "HANDOFF-FAIL: mode $mode is neither func nor shift"
+    exit 1
+}
 if {![dict exists {ss SS tt TT ff FF} $corner]} {
     puts "HANDOFF-FAIL: corner $corner is none of ss, tt and ff"
     exit 1
@@ -28,8 +34,8 @@ read_liberty $lib_dir/fakeram7_256x32.lib
 read_liberty $lib_dir/fakeregfile_128x64.lib
 
 # Layout, parasitics and constraints
-# The SDC is the routed functional one without set_driving_cell, and it keeps
-# the derates, so the arcs carry the block's 5% OCV and the macros' 10%.
+# The SDC is the mode's routed one without set_driving_cell, and it keeps the
+# derates, so the arcs carry the block's 5% OCV and the macros' 10%.
 read_db $::env(LAYOUT)
 read_spef $::env(SPEF)
 read_sdc $::env(SDC)
@@ -59,6 +65,7 @@ if {[llength $untimed]} {
     exit 1
 }
 
-puts [format "handoff: %s setup worst %.1f ps, hold worst %.1f ps, ports undriven" $corner [worst_slack -max] [worst_slack -min]]
-write_timing_model -library_name beamish_tph_$corner -cell_name beamish_tph $::env(OUT)/beamish_tph_$corner.lib
-puts "handoff: beamish_tph_$corner.lib written"
+puts [format "handoff: %s %s setup worst %.1f ps, hold worst %.1f ps, ports undriven" \
+    $mode $corner [worst_slack -max] [worst_slack -min]]
+write_timing_model -library_name $view -cell_name beamish_tph $::env(OUT)/$view.lib
+puts "handoff: $view.lib written"

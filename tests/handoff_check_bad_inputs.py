@@ -7,6 +7,7 @@ import re
 import shutil
 import subprocess
 import sys
+from decimal import Decimal
 
 DESIGN = "beamish_tph"
 
@@ -23,21 +24,71 @@ def move_lef_pin(text):
     return re.sub(r"(  PIN apb_paddr\[0\]\n.*?RECT\s+)([\d. ]+?)(?= ;)", to_south, text, count=1, flags=re.S)
 
 
+def group_end(text, start):
+    """Index just past the group whose first brace follows start."""
+    depth = 0
+    for end in range(text.index("{", start), len(text)):
+        depth += {"{": 1, "}": -1}.get(text[end], 0)
+        if depth == 0:
+            return end + 1
+    return len(text)
+
+
 def drop_liberty_pin(text):
     start = text.find('pin("tlp_sop")')
     if start < 0:
         return text
     start = text.rfind("\n", 0, start)
-    depth = 0
-    for end in range(text.index("{", start), len(text)):
-        depth += {"{": 1, "}": -1}.get(text[end], 0)
-        if depth == 0:
-            return text[:start] + text[end + 1:]
-    return text
+    return text[:start] + text[group_end(text, start):]
 
 
 def narrow_liberty_bus(text):
     return re.sub(r'(type \("mesh_req_addr"\) \{.*?bit_to : )6;', r"\g<1>7;", text, count=1, flags=re.S)
+
+
+def raise_scan_hold(text):
+    # A nanosecond more hold at scan_in[0], more than a chain hand-over gives
+    start = text.find('pin("scan_in[0]")')
+    if start < 0:
+        return text
+    end = group_end(text, start)
+    pin = text[start:end]
+    position = 0
+    while True:
+        found = re.search(r"timing\(\)\s*\{\s*related_pin\s*:\s*\"\w+\"\s*;\s*timing_type\s*:\s*hold_rising", pin[position:])
+        if not found:
+            break
+        group = position + found.start()
+        close = group_end(pin, group)
+        raised = re.sub(r"-?\d+(?:\.\d+)?(?=[,\"])", lambda number: f"{float(number.group()) + 1000:g}", pin[group:close])
+        pin = pin[:group] + raised + pin[close:]
+        position = group + len(raised)
+    return text[:start] + pin + text[end:]
+
+
+def drop_scan_output_arcs(text):
+    start = text.find('pin("scan_out[5]")')
+    if start < 0:
+        return text
+    end = group_end(text, start)
+    pin = text[start:end]
+    while True:
+        found = re.search(r"\n\s*timing\(\)\s*\{", pin)
+        if not found:
+            break
+        pin = pin[:found.start()] + pin[group_end(pin, found.start()):]
+    return text[:start] + pin + text[end:]
+
+
+def move_spare(text):
+    # The first spare cell 0.216 um east, four placement sites
+    def east(found):
+        return f"{found.group(1)}{Decimal(found.group(2)) + Decimal('0.216')}{found.group(3)}"
+    return re.sub(r"^(spare_\S+ \S+ )([\d.]+)( )", east, text, count=1, flags=re.M)
+
+
+def empty_spare_map(text):
+    return "".join(line for line in text.splitlines(keepends=True) if line.startswith("#"))
 
 
 def fast_from_slow(text):
@@ -55,6 +106,13 @@ CASES = [
      "mesh_req_addr is output [51:7]"),
     ("fast view with slow delays", "_ff.lib", "_ss.lib", fast_from_slow, "corner order", "fastest clk_core"),
     ("typical view missing", "_tt.lib", None, None, "views present", "missing or empty: beamish_tph_tt.lib"),
+    ("shift hold raised", "_shift_ff.lib", "_shift_ff.lib", raise_scan_hold, "liberty shift_ff scan hand-over",
+     "scan_in[0] hold -"),
+    ("shift output arcs removed", "_shift_ss.lib", "_shift_ss.lib", drop_scan_output_arcs, "liberty shift_ss scan arcs",
+     "scan_out[5] has no clock-to-output arc"),
+    ("slow shift view missing", "_shift_ss.lib", None, None, "views present", "missing or empty: beamish_tph_shift_ss.lib"),
+    ("spare cell moved", "_spares.txt", "_spares.txt", move_spare, "spares match", "in the map, "),
+    ("spare map emptied", "_spares.txt", "_spares.txt", empty_spare_map, "spares present", "0 spare cells in the map"),
 ]
 
 
@@ -63,6 +121,7 @@ def main():
     parser.add_argument("--dir", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--timer", required=True)
+    parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--work", required=True)
     args = parser.parse_args()
 
@@ -87,7 +146,7 @@ def main():
                 stream.write(spoiled)
 
         result = subprocess.run([sys.executable, "checks/handoff_check.py", "--dir", folder, "--def", args.def_file,
-                                 "--timer", args.timer], capture_output=True, text=True)
+                                 "--timer", args.timer, "--tech-lef", args.tech_lef], capture_output=True, text=True)
         lines = [line for line in result.stdout.splitlines() if line.startswith(f"FAIL {check}:")]
         caught = result.returncode != 0 and any(words in line for line in lines)
         print(f"{'caught' if caught else 'MISSED'} {name}: exit {result.returncode}, "
