@@ -356,12 +356,27 @@ that is lost with the rest of the unit's state.
 
 A core reset clears the tracker, the input buffer, the credit counts, ``CTRL``,
 the counters and the open-TLP state. It leaves the steering table as it was.
-While the core is in reset, APB accesses to the table and to the core
-registers end at once with ``apb_pslverr``, and an access that was waiting
-ends the same way. A write that meets a core reset may or may not have taken
-effect. The APB side sees the core reset through its own synchronizer, so
-these accesses also end with ``apb_pslverr`` for up to 3 ``clk_apb`` cycles
-after the core leaves reset.
+
+The APB side sees the core reset through a two-stage synchronizer of its own
+in ``clk_apb``. It sees the core in reset from the ``clk_apb`` cycle that
+begins at the second rising ``clk_apb`` edge after the ``clk_core`` edge at
+which the ports fall, which is the third ``clk_core`` edge after
+``rst_core_n`` falls. A ``clk_apb`` edge that coincides with that
+``clk_core`` edge may count or not. From that cycle, and for up to 3
+``clk_apb`` cycles after the core leaves reset, APB accesses to the table and
+to the core registers end at once with ``apb_pslverr``.
+
+An access to the table or to a core register that is still waiting in the
+first of these cycles ends in that cycle. If it is also the cycle in which
+``apb_pready`` would have been high for the access without the reset, the
+answer and the core reset have reached the APB side together, and the access
+ends with its answer as it would have without the reset. ``apb_pready`` is
+high with ``apb_pslverr`` low, a read returns the value that it read in
+``apb_prdata``, and a write has taken effect, which the table keeps across
+the reset. The core performed the access before its reset, so the answer is
+true of it, and an error would tell software that a write which the core
+performed had failed. Every other waiting access ends with ``apb_pslverr``,
+and a write among them may or may not have taken effect.
 
 After the release, ``tlp_ready`` rises within six ``clk_core`` cycles, and a
 beat offered from the first cycle is taken once it does. ``mesh_link_up``

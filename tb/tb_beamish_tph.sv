@@ -24,6 +24,7 @@
 //   -                                    dropped_tlps_no_entry        shapes
 //   -                                    scan_reset_quiet             both_reset
 //   -                                    scan_reset_release           both_reset
+//   -                                    answer_meets_reset           core_reset
 `timescale 1ns/1ps
 
 module tb_beamish_tph;
@@ -154,6 +155,7 @@ module tb_beamish_tph;
   real core_period = 1.0;
   real apb_period = 10.0;
   real apb_phase = 3.0;
+  realtime apb_slip = 0.0;
   longint max_edges = 400000;
   bit trace = 1'b0;
 
@@ -217,6 +219,12 @@ module tb_beamish_tph;
     forever begin
       #(apb_period / 2.0);
       clk_apb = ~clk_apb;
+
+      // One longer low phase moves clk_apb against clk_core, as drift between the clocks would
+      if (!clk_apb && apb_slip > 0.0) begin
+        #(apb_slip);
+        apb_slip = 0.0;
+      end
     end
   end
 
@@ -1178,6 +1186,7 @@ module tb_beamish_tph;
   // ---------------------------------------------------------------------------
 
   bit apb_busy = 1'b0;
+  longint apb_edge_n = 0;
   bit apb_abort = 1'b0;
   bit apb_retry_noise = 1'b0;
 
@@ -1190,6 +1199,10 @@ module tb_beamish_tph;
       apb_low_edges = 0;
     end
   end
+
+  // Rising clk_apb edges, numbered. Read it between edges.
+  always @(posedge clk_apb)
+    apb_edge_n++;
 
   // APB requester activity while its own reset is asserted
   always @(negedge clk_apb) begin
@@ -2652,6 +2665,172 @@ module tb_beamish_tph;
     report_rate("random-address", 1'b0);
   endtask
 
+  // ---------------------------------------------------------------------------
+  // APB answers that meet a core reset
+  // ---------------------------------------------------------------------------
+
+  int meet_points = 0;
+  int meet_answered = 0;
+  int meet_errors = 0;
+  int meet_same_cycle[2] = '{0, 0};
+
+  // Move clk_apb so that its rising edges come a fraction of a clk_core cycle after the rising clk_core edges
+  task automatic set_apb_offset(real fraction);
+    realtime offset;
+    @(posedge clk_apb);
+    offset = $realtime - core_edge_time;
+    apb_slip = fraction * core_period - offset;
+    if (apb_slip < 0.0)
+      apb_slip += core_period;
+    repeat (2) @(posedge clk_apb);
+    offset = $realtime - core_edge_time;
+    if (offset < fraction * core_period - 0.002 || offset > fraction * core_period + 0.002)
+      fail($sformatf("bench error: clk_apb edge %0.3f ns after clk_core, wanted %0.3f", offset,
+                     fraction * core_period));
+  endtask
+
+  // After a core reset, wait until the APB side sees the core running again
+  task automatic wait_core_for_apb();
+    wait_link_up();
+    repeat (4) @(posedge clk_apb);
+  endtask
+
+  // The access's outcome is judged by the clk_apb cycle in which the APB side first sees the core in reset
+  // (from the third clk_core edge after rst_core_n falls and two clk_apb edges), against the cycle in which
+  // apb_pready is high for the same access without a reset.
+  task automatic meet_reset_once(bit write, bit [12:0] addr, bit [31:0] wdata, int delay, int reference,
+                                 output bit answered, output bit [31:0] rdata);
+    bit err;
+    bit ended;
+    string what;
+    int cycles;
+    int expected_cycles;
+    longint access_edge;
+    longint reset_edge;
+    longint answer_edge;
+    fork
+      begin
+        apb_access(write, addr, wdata, write ? 4'hF : 4'h0, rdata, err, ended);
+        cycles = apb_rsp_cycles;
+      end
+      begin
+        wait (apb_psel && apb_penable);
+        access_edge = apb_edge_n;
+        repeat (delay + 1) @(posedge clk_core);
+        #(0.5 * core_period);
+        fork
+          pulse_core_reset(min_reset_ns());
+          begin
+            repeat (QUIET_EDGE) @(posedge clk_core);
+            repeat (2) @(posedge clk_apb);
+            @(negedge clk_apb);
+            reset_edge = apb_edge_n;
+          end
+        join
+      end
+    join
+
+    // The access phase begins in the cycle of edge access_edge, and the agent counts cycles from the next edge
+    answer_edge = access_edge + longint'(reference) - 1;
+    answered = (answer_edge <= reset_edge);
+    if (answered)
+      expected_cycles = reference;
+    else
+      expected_cycles = int'(((reset_edge > access_edge) ? reset_edge : access_edge) + 1 - access_edge);
+    if (!ended || cycles != expected_cycles || err == answered) begin
+      what = "read";
+      if (write)
+        what = "write";
+      fail({$sformatf("%s of %h, core reset seen from cycle %0d, answer due in cycle %0d: ", what, addr,
+                      reset_edge - access_edge, reference - 1),
+            $sformatf("ended %0d after %0d cycles with error %0d, expected %0d cycles with error %0d", ended, cycles,
+                      err, expected_cycles, !answered)});
+    end
+
+    meet_points++;
+    if (answered)
+      meet_answered++;
+    else
+      meet_errors++;
+    if (answer_edge == reset_edge)
+      meet_same_cycle[write]++;
+    wait_core_for_apb();
+  endtask
+
+  // A CTRL read and a table write, with the core reset asserted at each clk_core cycle from the request's
+  // first cycle to after the answer, at four offsets between the clocks
+  task automatic case_answer_meets_reset();
+    real fractions[4] = '{0.15, 0.4, 0.65, 0.9};
+    int span;
+    int index;
+    int reference;
+    bit answered;
+    bit err;
+    bit ended;
+    bit [31:0] entry;
+    bit [31:0] value;
+    bit [31:0] rdata;
+    bit [1:0] target;
+
+    check_name = "answer_meets_reset";
+    wait_quiet(20000);
+    span = int'(apb_period / core_period);
+    do
+      index = int'($urandom_range(0, 1023));
+    while (table_known[index]);
+    entry = random_entry();
+    apb_write(13'(index << 2), entry);
+
+    foreach (fractions[f]) begin
+      set_apb_offset(fractions[f]);
+
+      // CTRL read: the answer is the value before the reset, which clears CTRL
+      target = 2'd3;
+      apb_access(1'b1, ADDR_CTRL, {30'd0, target}, 4'hF, rdata, err, ended);
+      apb_access(1'b0, ADDR_CTRL, 32'd0, 4'h0, rdata, err, ended);
+      if (!ended || err || rdata != {30'd0, target})
+        fail($sformatf("bench error: CTRL reads %h, error %0d, before the sweep", rdata, err));
+      reference = apb_rsp_cycles;
+      for (int delay = 0; delay <= 3 * span + 1; delay++) begin
+        target = 2'(delay % 3 + 1);
+        apb_access(1'b1, ADDR_CTRL, {30'($urandom()), target}, 4'hF, rdata, err, ended);
+        if (!ended || err)
+          fail("bench error: CTRL write ended with an error before the core reset");
+        meet_reset_once(1'b0, ADDR_CTRL, 32'd0, delay, reference, answered, rdata);
+        if (answered && rdata != {30'd0, target})
+          fail($sformatf("CTRL read answered %h with the core reset, CTRL held %0d", rdata, target));
+      end
+
+      // Table write: an answered write has taken effect, which the table keeps across the reset
+      value = random_entry();
+      apb_access(1'b1, 13'(index << 2), value, 4'hF, rdata, err, ended);
+      if (!ended || err)
+        fail("bench error: table write ended with an error before the sweep");
+      reference = apb_rsp_cycles;
+      entry = value;
+      for (int delay = 0; delay <= 3 * span + 1; delay++) begin
+        do
+          value = random_entry();
+        while (value == entry);
+        meet_reset_once(1'b1, 13'(index << 2), value, delay, reference, answered, rdata);
+        apb_access(1'b0, 13'(index << 2), 32'd0, 4'h0, rdata, err, ended);
+        if (!ended || err)
+          fail($sformatf("table entry %0d read-back ended with an error after the core reset", index));
+        if (answered && rdata != value)
+          fail($sformatf("table write of %h answered with the core reset, entry %0d reads %h", value, index,
+                         rdata));
+        if (!answered && rdata != value && rdata != entry)
+          fail($sformatf("table entry %0d reads %h, neither %h nor %h", index, rdata, entry, value));
+        entry = rdata;
+      end
+    end
+
+    $display("answer_meets_reset: %0d accesses, %0d with the answer and %0d with apb_pslverr", meet_points,
+             meet_answered, meet_errors);
+    $display("answer_meets_reset: answer and core reset in one cycle for %0d reads and %0d writes",
+             meet_same_cycle[0], meet_same_cycle[1]);
+  endtask
+
   task automatic run_core_reset();
     bit [63:0] pages[$];
     bit [63:0] base;
@@ -2731,6 +2910,9 @@ module tb_beamish_tph;
 
     // Counterexample of the message model
     case_responses_while_link_down();
+
+    // Answers that meet a core reset, swept over the cycles around the answer
+    case_answer_meets_reset();
   endtask
 
   task automatic run_apb_reset();
