@@ -14,7 +14,7 @@ HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_LAYOUT := $(addprefix $(HANDOFF_FROM)/beamish_tph,.odb .def .v .spef .gds .sdc _shift.sdc)
 HANDOFF_LIB_DIR := $(HANDOFF_FLOW_HOME)/platforms/asap7/lib/NLDM
 HANDOFF_LIBRARIES = $(wildcard $(foreach group,SIMPLE AO OA INVBUF,$(foreach vt,LVT SLVT,$(HANDOFF_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_*)) \
-	$(HANDOFF_LIB_DIR)/asap7sc7p5t_SEQ_RVT_* $(HANDOFF_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_*) \
+	$(foreach group,SEQ INVBUF SIMPLE AO OA,$(HANDOFF_LIB_DIR)/asap7sc7p5t_$(group)_RVT_*)) \
 	$(HANDOFF_LIB_DIR)/fakeram7_256x32.lib $(HANDOFF_LIB_DIR)/fakeregfile_128x64.lib
 
 HANDOFF_COPIES := $(addprefix $(HANDOFF_DIR)/beamish_tph,.gds .v .spef _func.sdc _shift.sdc)

@@ -25,8 +25,10 @@ set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 foreach group {SIMPLE AO OA INVBUF} {
     read_liberty [glob $lib_dir/asap7sc7p5t_${group}_LVT_${corner_tag}_nldm_*.lib*]
 }
-read_liberty [glob $lib_dir/asap7sc7p5t_SEQ_RVT_${corner_tag}_nldm_*.lib*]
-read_liberty [glob $lib_dir/asap7sc7p5t_INVBUF_RVT_${corner_tag}_nldm_*.lib*]
+# RVT gives the flops, the clock tree and the spare cells
+foreach group {SEQ INVBUF SIMPLE AO OA} {
+    read_liberty [glob $lib_dir/asap7sc7p5t_${group}_RVT_${corner_tag}_nldm_*.lib*]
+}
 foreach group {SIMPLE AO OA INVBUF} {
     read_liberty [glob $lib_dir/asap7sc7p5t_${group}_SLVT_${corner_tag}_nldm_*.lib*]
 }
