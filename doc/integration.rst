@@ -100,19 +100,20 @@ running.
 
 The clock trees of the ECO layout give these insertion delays from the clock
 pin to the registers, in functional mode (``make clock-check`` on the ECO,
-run r09). They are the release 1.0 layout's figures, and the table will be
-measured again on the release 1.1 layout with its spare cells. The port
-budgets below count from the mean arrival at the registers, so a chip clock
-that reaches the pin that much before the edge meets them. The macros' clock pins lie 1 to 24 ps after the register mean.
+run r13, release 1.1 layout with its spare cells). The port budgets below
+count from the mean arrival at the registers, so a chip clock that reaches
+the pin that much before the edge meets them. The macros' clock pins lie
+between 10 ps before and 30 ps after the register mean at SS.
 
 ============ ====== =========================== =======
 Clock        Corner Insertion, first to last    Skew
 ============ ====== =========================== =======
-``clk_core`` SS     335 to 363 ps, mean 344 ps  27 ps
-``clk_core`` TT     238 to 259 ps, mean 245 ps  21 ps
-``clk_core`` FF     181 to 201 ps, mean 189 ps  20 ps
-``clk_apb``  SS     152 to 154 ps, mean 153 ps  2 ps
-``clk_apb``  FF     86 to 87 ps, mean 86 ps     1 ps
+``clk_core`` SS     312 to 361 ps, mean 321 ps  49 ps
+``clk_core`` TT     221 to 251 ps, mean 227 ps  30 ps
+``clk_core`` FF     170 to 190 ps, mean 175 ps  20 ps
+``clk_apb``  SS     148 to 150 ps, mean 149 ps  2 ps
+``clk_apb``  TT     106 to 107 ps, mean 107 ps  1 ps
+``clk_apb``  FF     82 to 83 ps, mean 83 ps     1 ps
 ============ ====== =========================== =======
 
 In scan shift both clocks run at 100 MHz, and with ``scan_mode`` high the
@@ -199,6 +200,17 @@ as in the LEF, and the orientation is the DEF's. ``make handoff-check``
 compares the map with the routed DEF, and fails where a spare is missing,
 added, moved or of another master, and also where the layout has no spare
 cells at all.
+
+A metal-only fix picks the cluster nearest the logic it changes, moves the
+inputs it needs from the tie nets to its own nets, and wires the outputs to
+their loads, on the metal layers of the fix alone. A fix that needs a new
+register uses a spare flop: its clock pin leaves the tie net for the nearest
+clock-tree leaf net of the same clock and gating (the output of a clock
+buffer or clock gate that drives registers within a few microns), and the
+block must then be timed again, since that leaf gains a pin and a wire. The
+spare flops have no scan input, so such a register is not scanned. Every
+register of the release 1.1 layout has a spare of each kind within 21.8 um
+(Manhattan, cell centre to cell centre; ``make spare-check``, run r13).
 
 Scan
 ----

@@ -699,7 +699,8 @@ A node with no room within 12 um is dropped. A square grid of pitch 20 um
 puts every point of the open core within 20 um (Manhattan) of a node, so
 every register has a cluster within the 25 um that a fix may reach with
 short wires. Of the 60 nodes, 50 get a cluster, which makes 1,200 spare cells
-of 144 um2, 1.8% of the standard-cell area at placement. That lies in the 1
+of 144 um2, 1.8% of the standard-cell area at placement and 1.6% of the
+routed cell area (run r13). That lies in the 1
 to 3% that a production block carries. The flow fails if it places another number of clusters than the
 plan gives, or if a register on the rows is out of reach at placement.
 Registers are kept out of the channels and their mouths as well: a register

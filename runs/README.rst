@@ -27,8 +27,11 @@ r11    a37062f  clean ``make signoff``    +51.2 (3) 0        +14.8 (3) 0        
                 (release cut off)
 r12    9235d74  clean ``make signoff``,   +51.2 (3) 0        +14.8 (3) 0        0        9,168 (3)   ``r12_release.rst``
                 release, base and ECO
+r13    01347b7  spares, working tree      +76.4 (3) 0        +14.6 (3) 0        0        9,320 (3)   ``r13_spares.rst``
+                ``--record``, both
 ====== ======== ========================= ========= ======== ========= ======== ======== =========== =====================================
 
 (1) OpenSTA on the unbuffered netlist; the synthesis estimate read 0 ps.
 (2) The router's own count; the kit's DRC deck was not run on r03.
-(3) The ECO's; the base's are those of r08.
+(3) The ECO's; the base's are those of r08 up to r12, and +79.8 ps,
+    +9.8 ps and 9,189 um2 in r13.

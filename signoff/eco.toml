@@ -34,12 +34,16 @@ lib = [
 ]
 rcx = "build/kit/platforms/asap7/rcx_patterns.rules"
 
+# The kit holds a second SIMPLE RVT FF library (250407) with some of the
+# same cells; the base's corner takes the 211120 one, and so does this.
 [[corner]]
 name = "FF"
 role = "fast"
 lib = [
     "build/kit/platforms/asap7/lib/NLDM/asap7sc7p5t_*_LVT_FF_*",
-    "build/kit/platforms/asap7/lib/NLDM/asap7sc7p5t_*_RVT_FF_*",
+    "build/kit/platforms/asap7/lib/NLDM/asap7sc7p5t_*_RVT_FF_nldm_211120.*",
+    "build/kit/platforms/asap7/lib/NLDM/asap7sc7p5t_*_RVT_FF_nldm_22*",
+    "build/kit/platforms/asap7/lib/NLDM/asap7sc7p5t_*_RVT_FF_nldm_FAKE.*",
     "build/kit/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SLVT_FF_*",
 ]
 rcx = "build/kit/platforms/asap7/rcx_patterns.rules"
