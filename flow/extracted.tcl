@@ -60,3 +60,35 @@ proc extracted_timing {name} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/${name}_limits.txt
     return $misses
 }
+
+# Undriven ports
+# The hand-off views are timed from the functional SDC without its driving
+# cells. The SDC's BUFx2 adds about 19 ps to an input's hold path at FF, and
+# more at SS, by its delay into the pin's wire and by the slower edge into the
+# first hold buffer, so a layout repaired on driven ports alone can miss hold
+# in the views. This adds a slow and a fast scene of the functional mode as
+# written, without set_driving_cell. Parasitics must be read or estimated
+# after it.
+proc add_undriven_scenes {stage} {
+    global out slow_libraries fast_libraries scenes
+    set written $out/${stage}_undriven.sdc
+    write_sdc -mode func $written.full
+    set source [open $written.full]
+    set lines [split [read $source] \n]
+    close $source
+    set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}]
+    if {[llength $kept] == [llength $lines]} {
+        fail "no set_driving_cell in the functional SDC written to $written.full"
+    }
+    set stream [open $written w]
+    puts $stream [join $kept \n]
+    close $stream
+    file delete $written.full
+
+    set_mode func_undriven
+    define_scene slow_undriven -mode func_undriven -liberty $slow_libraries
+    define_scene fast_undriven -mode func_undriven -liberty $fast_libraries
+    read_constraints $written $out/${stage}_undriven_sdc.log
+    set_mode func
+    lappend scenes slow_undriven fast_undriven
+}

@@ -46,7 +46,8 @@ write_sdc -mode shift $out/beamish_tph_shift.sdc
 
 # Extracted timing
 # Fill adds no wire, so the design that the post-route stage left clean must
-# still be clean here.
+# still be clean here, with the hand-off views' undriven ports too.
+add_undriven_scenes 6_finish
 set misses [extracted_timing 6_finish]
 file copy -force $out/6_finish.spef $out/beamish_tph.spef
 if {$misses > 0} {

@@ -14,6 +14,9 @@ read_modes $stage
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 
+# Undriven ports, as in the hand-off views
+add_undriven_scenes $stage
+
 # Check
 # Global-route estimates miss what the router did to long nets, so the routed
 # design is extracted and judged before anything else is done to it.
