@@ -49,7 +49,14 @@ level, and a driving cell in the SDC would be counted into every arc and
 again by the chip's own driver. The arcs carry the block's 5% OCV derate and
 the macros' 10% derate, so the chip should not derate the block again. The
 clock tree's insertion delay is part of the model. The fastest ``clk_core``
-clock-to-output is about 413 ps at SS, 293 ps at TT and 225 ps at FF.
+clock-to-output is about 410 ps at SS, 288 ps at TT and 217 ps at FF (run r15).
+
+Timed as the views are written (one corner, ports without drivers), the
+block's worst hold slack against its own port budgets is +5.6 ps at SS,
++7.2 ps at TT and +10.4 ps at FF, all at ``tlp_*`` inputs into the input
+buffer (``make handoff``, run r15). The layout's hold repair sees the ports
+both with the specification's ``BUFx2_ASAP7_75t_R`` driver and without any,
+so the views hold no hold miss that a stronger chip driver could expose.
 
 In the functional views ``scan_en`` and ``scan_mode`` are held low, as in
 functional use. Timing exceptions that name internal pins
@@ -63,11 +70,11 @@ floorplan must take the block's size from the LEF.
 The shift views hold ``scan_en`` and ``scan_mode`` high and model both
 clocks at 100 MHz. Each ``scan_in`` bit has setup and hold arcs to the clock
 of its chain, and each ``scan_out`` bit a clock-to-output arc. The fastest
-``scan_out`` clock-to-output is about 413 ps at SS and 225 ps at FF. The
+``scan_out`` clock-to-output is about 410 ps at SS and 217 ps at FF. The
 shift views are meant for the scan ports, and the functional ports should be
 timed from the functional views. When a chain is handed from one copy of the
 block straight into the next, with both copies' clock pins driven in phase,
-the hand-over has a worst hold slack of +135 ps at FF and +269 ps at SS. That
+the hand-over has a worst hold slack of +133 ps at FF and +283 ps at SS (run r15). That
 is the margin left for the chip's clock skew between the two copies.
 
 The SDC files drive the ports with ``BUFx2_ASAP7_75t_R`` and count the port
@@ -100,7 +107,7 @@ running.
 
 The clock trees of the ECO layout give these insertion delays from the clock
 pin to the registers, in functional mode (``make clock-check`` on the ECO,
-run r13, release 1.1 layout with its spare cells). The port budgets below
+run r15, release 1.1 layout with its spare cells). The port budgets below
 count from the mean arrival at the registers, so a chip clock that reaches
 the pin that much before the edge meets them. The macros' clock pins lie
 between 10 ps before and 30 ps after the register mean at SS.
@@ -108,9 +115,9 @@ between 10 ps before and 30 ps after the register mean at SS.
 ============ ====== =========================== =======
 Clock        Corner Insertion, first to last    Skew
 ============ ====== =========================== =======
-``clk_core`` SS     312 to 361 ps, mean 321 ps  49 ps
-``clk_core`` TT     221 to 251 ps, mean 227 ps  30 ps
-``clk_core`` FF     170 to 190 ps, mean 175 ps  20 ps
+``clk_core`` SS     312 to 367 ps, mean 321 ps  54 ps
+``clk_core`` TT     221 to 255 ps, mean 227 ps  34 ps
+``clk_core`` FF     170 to 193 ps, mean 175 ps  23 ps
 ``clk_apb``  SS     148 to 150 ps, mean 149 ps  2 ps
 ``clk_apb``  TT     106 to 107 ps, mean 107 ps  1 ps
 ``clk_apb``  FF     82 to 83 ps, mean 83 ps     1 ps
@@ -210,7 +217,7 @@ buffer or clock gate that drives registers within a few microns), and the
 block must then be timed again, since that leaf gains a pin and a wire. The
 spare flops have no scan input, so such a register is not scanned. Every
 register of the release 1.1 layout has a spare of each kind within 21.8 um
-(Manhattan, cell centre to cell centre; ``make spare-check``, run r13).
+(Manhattan, cell centre to cell centre; ``make spare-check``, runs r13 and r15).
 
 Scan
 ----

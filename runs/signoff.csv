@@ -1,31 +1,31 @@
 name,figure,value
 beamish_tph,bench_line_rate_pct,99.98
 beamish_tph,bench_request_latency_cycles,9
-beamish_tph,cell_area_um2,9189.1
+beamish_tph,cell_area_um2,9212.78
 beamish_tph,core_area_um2,23376.4
 beamish_tph,die_area_um2,24765.6
 beamish_tph,excepted_endpoints,4714
 beamish_tph,exceptions,18
-beamish_tph,hold_slack_ns,0.009804
+beamish_tph,hold_slack_ns,0.013722
 beamish_tph,max_delays_ns,1
 beamish_tph,period_ns,1
-beamish_tph,power_mw,87.9983
-beamish_tph,setup_slack_ns,0.079761
+beamish_tph,power_mw,88.0479
+beamish_tph,setup_slack_ns,0.065308
 beamish_tph,synth_cells,47966
 beamish_tph,timed_endpoints,59734
-beamish_tph,wire_length_um,494890
+beamish_tph,wire_length_um,495281
 beamish_tph-eco,bench_line_rate_pct,99.98
 beamish_tph-eco,bench_request_latency_cycles,9
-beamish_tph-eco,cell_area_um2,9319.57
+beamish_tph-eco,cell_area_um2,9352.41
 beamish_tph-eco,core_area_um2,23376.4
 beamish_tph-eco,die_area_um2,24765.6
 beamish_tph-eco,excepted_endpoints,4714
 beamish_tph-eco,exceptions,18
-beamish_tph-eco,hold_slack_ns,0.014609
+beamish_tph-eco,hold_slack_ns,0.013317
 beamish_tph-eco,max_delays_ns,1
 beamish_tph-eco,period_ns,1
-beamish_tph-eco,power_mw,88.4504
-beamish_tph-eco,setup_slack_ns,0.076356
+beamish_tph-eco,power_mw,88.5421
+beamish_tph-eco,setup_slack_ns,0.051007
 beamish_tph-eco,synth_cells,49402
 beamish_tph-eco,timed_endpoints,59734
-beamish_tph-eco,wire_length_um,496650
+beamish_tph-eco,wire_length_um,497500
