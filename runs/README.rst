@@ -32,10 +32,12 @@ r13    01347b7  spares, working tree      +76.4 (3) 0        +14.6 (3) 0        
 r14    75d8498  clean ``make signoff``    +76.4 (3) 0        +14.6 (3) 0        0        9,320 (3)   ``r14_clean_clone.rst``
 r15    0f5cd24  port hold, working tree   +51.0 (3) 0        +13.3 (3) 0        0        9,352 (3)   ``r15_port_hold.rst``
                 ``--record``, both
+r16    605bdac  clean ``make signoff``,   +51.0 (3) 0        +13.3 (3) 0        0        9,352 (3)   ``r16_release.rst``
+                release 1.1, base and ECO
 ====== ======== ========================= ========= ======== ========= ======== ======== =========== =====================================
 
 (1) OpenSTA on the unbuffered netlist; the synthesis estimate read 0 ps.
 (2) The router's own count; the kit's DRC deck was not run on r03.
 (3) The ECO's; the base's are those of r08 up to r12, +79.8 ps,
     +9.8 ps and 9,189 um2 in r13 and r14, and +65.3 ps, +13.7 ps and
-    9,213 um2 in r15.
+    9,213 um2 in r15 and r16.
