@@ -1,5 +1,5 @@
 include = ["signoff/beamish_tph.limits.toml", "signoff/$variant.toml"]
-design = "design.json"
+design = "$design"
 
 [vars]
 variant = "base"

@@ -3,6 +3,9 @@
 
 name = "beamish_tph-eco"
 
+[vars]
+design = "design.json"
+
 # The frozen RTL synthesized on the updated kit: the base's synthesized
 # netlist holds withdrawn cells that the updated Liberty no longer describes.
 # make eco-equiv proves the ECO netlist equal to the base's as well.
