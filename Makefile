@@ -10,8 +10,10 @@ include tools/tools.mk
 -include tb/tb.mk
 -include model/model.mk
 -include flow/flow.mk
+-include flow/meco.mk
 -include checks/checks.mk
 -include eco/eco.mk
+-include eco/rev1_2.mk
 -include flow/handoff.mk
 -include flow/probe.mk
 
@@ -20,22 +22,28 @@ clean:
 
 # Landing check, as .ci/run calls it
 SIGNOFF_CONFIG := signoff/beamish_tph.toml
-.PHONY: ci ci-function ci-early
-ci: ci-function place equiv ci-early floorplan-check
+.PHONY: ci ci-function ci-function-1-2 ci-early
+ci: ci-function ci-function-1-2 place equiv ci-early floorplan-check
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/function
+
+# Revision 1.2's RTL and bench, from the patched copy
+ci-function-1-2: rev1_2
+	signoff run $(SIGNOFF_CONFIG) -D variant=meco --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/function_1_2
 
 ci-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/beamish_tph.def --out $(BUILD)/ci/early
 
 # Sign-off: every level from a clean checkout to GDS, the kit-update ECO
-# after the base, the sign-off command on each and our own checks
-.PHONY: signoff own-checks eco-own-checks eco-equiv eco-equiv-negative
-signoff: gds eco-gds eco-synth own-checks eco-own-checks
+# after the base, revision 1.2's metal change after that, the sign-off
+# command on each and our own checks
+.PHONY: signoff own-checks eco-own-checks eco-equiv eco-equiv-negative meco-own-checks meco-equiv meco-equiv-negative
+signoff: gds eco-gds eco-synth meco-gds rev1_2-synth own-checks eco-own-checks meco-own-checks
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -D variant=eco || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D variant=meco || status=1; \
 	exit $$status
 
 own-checks: gds
@@ -60,6 +68,39 @@ eco-own-checks: eco-gds
 	python3 checks/floorplan_check.py --routed --def $(ECO_DIR)/beamish_tph.def --chains $(PLACE_DIR)/scan_chains.txt
 	$(MAKE) --no-print-directory eco-spare-check macro-check macro-check-negative
 	$(MAKE) --no-print-directory handoff handoff-check handoff-check-negative
+
+meco-own-checks: meco-gds rev1_2-synth
+	$(MAKE) --no-print-directory withdrawn-check WITHDRAWN_NETLIST=$(MECO_DIR)/beamish_tph.v
+	$(MAKE) --no-print-directory meco-equiv meco-equiv-negative
+	$(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLIST=$(MECO_DIR)/beamish_tph.v
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(MECO_DIR)/beamish_tph.v SCAN_CHAINS=$(MECO_DIR)/scan_chains.txt \
+		SCAN_DIR=$(BUILD)/meco/scan_shift
+	$(MAKE) --no-print-directory scan-shift-negative SCAN_NETLIST=$(MECO_DIR)/beamish_tph.v SCAN_CHAINS=$(MECO_DIR)/scan_chains.txt \
+		SCAN_DIR=$(BUILD)/meco/scan_shift
+	$(MAKE) --no-print-directory clock-check CLOCK_CHECK_LAYOUT=$(MECO_DIR)/beamish_tph.odb \
+		CLOCK_CHECK_DIR=$(BUILD)/meco/clock_check CLOCK_CHECK_FLOW_HOME=$(abspath $(KIT_HOME))
+	$(MAKE) --no-print-directory slvt-check SLVT_DEF=$(MECO_DIR)/beamish_tph.def
+	python3 checks/floorplan_check.py --routed --def $(MECO_DIR)/beamish_tph.def --chains $(MECO_DIR)/scan_chains.txt
+	$(MAKE) --no-print-directory meco-chains-negative
+	$(MAKE) --no-print-directory macro-check MACRO_DEF=$(MECO_DIR)/beamish_tph.def
+	$(MAKE) --no-print-directory meco-spare-check meco-spare-check-negative meco-masks
+	$(MAKE) --no-print-directory meco-handoff-check meco-handoff-check-negative
+
+# Revision 1.2's routed netlist against revision 1.2 synthesized, in functional mode
+MECO_EQUIV_DIR ?= $(BUILD)/meco/equiv
+meco-equiv: $(MECO_DIR)/beamish_tph.v $(REV12_SYN_DIR)/beamish_tph.v
+	$(CHECK_NETLISTS) $(REV12_SYN_DIR)/beamish_tph.v $(MECO_DIR)/beamish_tph.v $(MECO_EQUIV_DIR) $(THREADS)
+
+# The same against release 1.1's synthesized netlist must fail: the change
+# is a change of function
+meco-equiv-negative: $(MECO_DIR)/beamish_tph.v $(ECO_SYN_DIR)/beamish_tph.v
+	@mkdir -p $(MECO_EQUIV_DIR)_negative
+	@if $(CHECK_NETLISTS) $(ECO_SYN_DIR)/beamish_tph.v $(MECO_DIR)/beamish_tph.v $(MECO_EQUIV_DIR)_negative/work $(THREADS) \
+			> $(MECO_EQUIV_DIR)_negative/run.log 2>&1; then \
+		echo "MISSED: revision 1.2 passed as equal to release 1.1"; exit 1; \
+	else \
+		echo "caught: $$(grep -m1 'equiv: FAIL' $(MECO_EQUIV_DIR)_negative/run.log | sed "s|$$(readlink -f $(BUILD))/|$(BUILD)/|g")"; \
+	fi
 
 # The ECO netlist against the base's synthesized netlist, in functional mode
 ECO_EQUIV_DIR ?= $(BUILD)/eco/equiv
