@@ -101,3 +101,45 @@ macro-check: $(MACRO_BASE) $(MACRO_DEF)
 macro-check-negative: $(MACRO_BASE) $(MACRO_DEF)
 	python3 tests/macro_check_bad_inputs.py --base $(MACRO_BASE) --def $(MACRO_DEF) --lef $(LAYOUT_LEFS) \
 		--work $(BUILD)/macro_check/bad_inputs
+
+# Spares of the metal ECO against the kit-update layout and the change list
+MECO_SPARE_ARGS = --def $(MECO_DIR)/beamish_tph.def --base $(ECO_DIR)/beamish_tph.def --changes $(MECO_CHANGES) \
+	--plan $(SPARE_PLAN) --chains $(MECO_DIR)/scan_chains.txt --lef $(LAYOUT_LEFS)
+
+.PHONY: meco-spare-check meco-spare-check-negative meco-masks spare-picture meco-picture
+meco-spare-check: $(MECO_DIR)/beamish_tph.def $(ECO_DIR)/beamish_tph.def
+	python3 checks/spare_check.py $(MECO_SPARE_ARGS)
+
+# A used spare left out of the change list, an unused spare listed as used
+# and a line that is no change must each fail
+meco-spare-check-negative: $(MECO_DIR)/beamish_tph.def $(ECO_DIR)/beamish_tph.def
+	python3 tests/meco_spare_check_bad_inputs.py $(MECO_SPARE_ARGS) --work $(SPARE_WORK)/meco_bad_inputs
+
+# Layers of the metal ECO's GDS that differ from the kit-update GDS
+MECO_MASKS ?= $(BUILD)/meco/masks.txt
+meco-masks: $(MECO_MASKS)
+$(MECO_MASKS): $(ECO_DIR)/beamish_tph.gds $(MECO_DIR)/beamish_tph.gds checks/mask_diff.py
+	@mkdir -p $(@D)
+	python3 checks/mask_diff.py $(ECO_DIR)/beamish_tph.gds $(MECO_DIR)/beamish_tph.gds > $@.new \
+		|| { cat $@.new; rm -f $@.new; exit 1; }
+	@mv $@.new $@ && tail -1 $@
+
+# Pictures with the spare clusters, and with the metal ECO's used spares and nets
+SPARE_PICTURE ?= $(ROUTE_DIR)/spares.png
+MECO_PICTURE ?= $(MECO_DIR)/meco.png
+spare-picture: $(SPARE_PICTURE)
+meco-picture: $(MECO_PICTURE)
+
+$(SPARE_PICTURE): $(ROUTE_DIR)/beamish_tph.def flow/picture_spares.py
+	$(KLAYOUT) -zz -r flow/picture_spares.py -rd def=$(ROUTE_DIR)/beamish_tph.def \
+		-rd platform=$(FLOW_HOME)/platforms/asap7 -rd picture=$@ > $(@D)/spares_picture.log 2>&1 \
+		&& grep -q "^picture: .* written" $(@D)/spares_picture.log \
+		|| { rm -f $@; grep -h "^picture:" $(@D)/spares_picture.log || tail -5 $(@D)/spares_picture.log; exit 1; }
+	@grep -h "^picture:" $(@D)/spares_picture.log
+
+$(MECO_PICTURE): $(MECO_DIR)/beamish_tph.def $(MECO_CHANGES) flow/picture_spares.py
+	$(KLAYOUT) -zz -r flow/picture_spares.py -rd def=$(MECO_DIR)/beamish_tph.def -rd platform=$(MECO_KIT) \
+		-rd changes=$(MECO_CHANGES) -rd nets=$(MECO_DIR)/meco_nets.txt -rd picture=$@ > $(@D)/meco_picture.log 2>&1 \
+		&& grep -q "^picture: .* written" $(@D)/meco_picture.log \
+		|| { rm -f $@; grep -h "^picture:" $(@D)/meco_picture.log || tail -5 $(@D)/meco_picture.log; exit 1; }
+	@grep -h "^picture:" $(@D)/meco_picture.log

@@ -365,23 +365,34 @@ def main():
     def reaches(net, target, depth=6, inverted=False):
         # Follows the buffers and inverter pairs that repair may have put on a
         # scan path. An odd count of inverters would break the listed polarity.
+        # A flop of a metal fix has no scan input: its scan multiplexer is an
+        # AOI22 whose A1 is a scan enable, and the scan data enter at A2.
         for inst, pin in loads.get(net, []):
             if (inst, pin) == target:
                 return not inverted
-            if depth and inst in components and pin == "A":
-                master = components[inst]["master"]
-                if re.match(r"BUF|HB|INV", master):
-                    output = driver_net.get((inst, "Y"))
-                    if reaches(output, target, depth - 1, inverted ^ master.startswith("INV")):
-                        return True
+            if not depth or inst not in components:
+                continue
+            master = components[inst]["master"]
+            if pin == "A" and re.match(r"BUF|HB|INV", master):
+                output = driver_net.get((inst, "Y"))
+                if reaches(output, target, depth - 1, inverted ^ master.startswith("INV")):
+                    return True
+            if pin == "A2" and master.startswith("AOI22") \
+                    and str(driver_net.get((inst, "A1"), "")).startswith("scan_en"):
+                if reaches(driver_net.get((inst, "Y")), target, depth - 1, not inverted):
+                    return True
         return False
+
+    def scan_input(inst):
+        master = components.get(inst, {}).get("master", "")
+        return (inst, "D") if master.startswith("DFFHQN") else (inst, "SI")
 
     broken = []
     for chain, members in sorted(chains.items()):
         order = [inst for _, inst in sorted(members)]
         net = driver_net.get(("PIN", f"scan_in[{chain}]"))
         for inst in order:
-            if net is None or not reaches(net, (inst, "SI")):
+            if net is None or not reaches(net, scan_input(inst)):
                 broken.append(f"chain {chain} at {inst}")
                 break
             net = driver_net.get((inst, "QN"))

@@ -308,14 +308,16 @@ def check_lef(report, path, units, size, def_pins):
 
 # Spare-cell map
 
-def read_spare_map(path):
+def read_spare_map(path, used=None):
+    used = set() if used is None else used
     spares = {}
     with open(path) as stream:
         for number, line in enumerate(stream, 1):
             words = line.split()
             if not words or words[0].startswith("#"):
                 continue
-            if len(words) != 5 or not words[0].startswith("spare_") or words[4] not in ORIENTATIONS:
+            if len(words) not in (5, 6) or not words[0].startswith("spare_") or words[4] not in ORIENTATIONS \
+                    or words[5:] not in ([], ["used"]):
                 raise Unparsed(f"{path} line {number}: {line.strip()}")
             try:
                 x, y = Decimal(words[2]), Decimal(words[3])
@@ -324,6 +326,8 @@ def read_spare_map(path):
             if words[0] in spares:
                 raise Unparsed(f"{path} line {number}: {words[0]} listed twice")
             spares[words[0]] = {"master": words[1], "x": x, "y": y, "orientation": words[4]}
+            if words[5:]:
+                used.add(words[0])
     return spares
 
 
@@ -333,8 +337,21 @@ def place_of(spare):
     return f"{spare['master']} at ({spare['x']:f}, {spare['y']:f}) {spare['orientation']}"
 
 
-def check_spares(report, path, def_spares):
-    mapped = read_spare_map(path)
+def check_spares(report, path, def_spares, changes=None):
+    marked = set()
+    mapped = read_spare_map(path, marked)
+    listed_used = set()
+    if changes:
+        with open(changes) as stream:
+            for line in stream:
+                words = line.split("#")[0].split()
+                if words[:1] == ["use"]:
+                    listed_used.add(words[1])
+        if not listed_used:
+            raise Unparsed(f"{changes}: no use line")
+    report.check("spares marked used", marked == listed_used,
+                 f"{len(marked)} spare cells marked used, {len(listed_used)} used by the change list"
+                 + ("" if marked == listed_used else f"; differing: {listed(marked ^ listed_used)}"))
     report.check("spares present", bool(mapped) and bool(def_spares),
                  f"{len(mapped)} spare cells in the map, {len(def_spares)} spare_* components in the DEF"
                  + ("" if mapped and def_spares else "; a layout without spare cells is not the hand-off layout"))
@@ -609,6 +626,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="routed DEF")
     parser.add_argument("--timer", required=True, help="command that runs a Tcl script in the timer")
     parser.add_argument("--tech-lef", required=True, help="technology LEF, under the abstract in timer read-backs")
+    parser.add_argument("--changes", help="change list of a metal revision, whose used spares the map must mark")
     args = parser.parse_args()
     report = Report()
 
@@ -621,7 +639,7 @@ def main():
         if os.path.isfile(paths[".lef"]):
             check_lef(report, paths[".lef"], units, size, def_pins)
         if os.path.isfile(paths["_spares.txt"]):
-            check_spares(report, paths["_spares.txt"], def_spares)
+            check_spares(report, paths["_spares.txt"], def_spares, args.changes)
 
         netlist_ports = read_netlist_ports(paths[".v"])
         signal_pins = {name: pin["direction"].lower() for name, pin in def_pins.items()

@@ -13,6 +13,7 @@ ROTATED = ("E", "W", "FE", "FW")
 class Report:
     def __init__(self):
         self.failed = []
+        self.missed = []
         self.count = 0
 
     def check(self, name, passed, detail):
@@ -20,6 +21,12 @@ class Report:
         self.count += 1
         if not passed:
             self.failed.append(name)
+
+    def measure(self, name, met, detail):
+        """A figure that is reported, met or missed, and fails nothing."""
+        print(f"{'PASS' if met else 'MISS'} {name}: {detail}")
+        if not met:
+            self.missed.append(name)
 
 
 def few(items, limit=3):
@@ -200,6 +207,42 @@ def read_chains(path):
     return instances, errors
 
 
+def read_changes(path):
+    used = {}
+    connects = []
+    errors = []
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            words = line.split("#")[0].split()
+            if not words:
+                continue
+            if words[0] == "use" and len(words) >= 3:
+                if words[1] in used:
+                    errors.append(f"line {number} uses {words[1]} again")
+                used[words[1]] = " ".join(words[2:])
+            elif words[0] == "connect" and len(words) == 4:
+                connects.append(tuple(words[1:]))
+            else:
+                errors.append(f"line {number} not understood")
+    return used, connects, errors
+
+
+def pin_nets(design, names, masters):
+    # A spare's connections are the nets on its signal pins, by name. What
+    # those nets hold besides is judged by the tie and isolation checks.
+    net_of = {}
+    for net, members in design["nets"].items():
+        for member in members:
+            if member[0] in names:
+                net_of[member] = net
+    result = {}
+    for name in names:
+        master = masters[design["components"][name][0]]
+        result[name] = tuple((pin, net_of.get((name, pin))) for pin in sorted(master["pins"])
+                             if master["pins"][pin]["use"] not in ("POWER", "GROUND"))
+    return result
+
+
 def family(master):
     match = re.match(r"(.+?)x(?:p?\d)", master)
     return match.group(1) if match else master.split("_ASAP7")[0]
@@ -220,7 +263,10 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--chains", required=True)
     parser.add_argument("--base")
+    parser.add_argument("--changes", help="change list of a metal-only ECO, with --base")
     args = parser.parse_args()
+    if args.changes and not args.base:
+        parser.error("--changes needs --base")
     report = Report()
 
     # Inputs
@@ -284,6 +330,30 @@ def main():
                  f"{len(members)} found ({found}), {clusters} planned, "
                  + (", ".join(problems) if problems else "each complete"))
 
+    # Change list
+    # With a change list, the spares it uses are logic now, so reach, ties and
+    # isolation are judged over the unused spares only.
+    used = {}
+    connects = []
+    if args.changes:
+        used, connects, change_errors = read_changes(args.changes)
+        strangers = sorted(name for name in used if name not in spares)
+        problems = change_errors + ([f"not a spare of the DEF: {few(strangers)}"] if strangers else []) \
+            + (["no use line"] if not used else [])
+        report.check("change list", not problems,
+                     "; ".join(problems) if problems else
+                     f"{len(used)} spares used, {len(connects)} connections, {len(spares) - len(used)} spares unused")
+        absent = []
+        for instance, pin, net in connects:
+            if (instance, pin) not in design["nets"].get(net, ()):
+                absent.append(f"{instance}/{pin} on {net}")
+        report.check("change connections", not absent and bool(connects),
+                     "no connect line" if not connects else
+                     f"{len(connects)} of {len(connects)} in the DEF" if not absent else
+                     f"{len(absent)} not in the DEF: {few(absent)}")
+    active = {name: value for name, value in spares.items() if name not in used}
+    scope = " of the unused spares" if args.changes else ""
+
     # Registers and reach
     registers = {}
     families = defaultdict(int)
@@ -301,17 +371,16 @@ def main():
                  + (f"; unplaced {few(unplaced)}" if unplaced else ""))
     reach = settings.get("reach_um", 0) * units
     bucket = max(reach, units)
-    for kind in kinds:
+
+    def distances(kind, pool):
         grid = defaultdict(list)
         sites = []
-        for name, (_, spare_kind, _) in spares.items():
+        for name, (_, spare_kind, _) in pool.items():
             if spare_kind == kind and components[name][2] is not None and components[name][0] in masters:
                 point = centre(components[name], masters, units)
                 sites.append(point)
                 grid[(int(point[0] // bucket), int(point[1] // bucket))].append(point)
-        worst = -1.0
-        worst_register = None
-        beyond = 0
+        found = {}
         for name, component in registers.items():
             if component[2] is None or not sites:
                 continue
@@ -322,19 +391,43 @@ def main():
                           default=None)
             if nearest is None or nearest > reach:
                 nearest = min(abs(x - sx) + abs(y - sy) for sx, sy in sites)
-            beyond += nearest > reach
+            found[name] = nearest
+        return sites, found
+
+    def worst_of(found):
+        worst = -1.0
+        worst_register = None
+        for name, nearest in found.items():
             if nearest > worst:
                 worst, worst_register = nearest, name
+        return worst, worst_register
+
+    for kind in kinds:
+        sites, found = distances(kind, active)
+        worst, worst_register = worst_of(found)
+        beyond = sorted((name for name, nearest in found.items() if nearest > reach),
+                        key=lambda name: (-found[name], name))
         if not sites:
-            report.check(f"reach {kind}", False, "no placed spare of this kind")
+            report.check(f"reach {kind}", False, f"no placed spare of this kind{scope}")
+            continue
+        detail = (f"worst {worst / units:.1f} um (limit {reach / units:g}) at {worst_register}"
+                  + (f", {len(beyond)} registers beyond" if beyond else ""))
+        if args.changes:
+            before, _ = worst_of(distances(kind, spares)[1])
+            detail = f"over the unused spares {detail} (every spare: {before / units:.1f} um)"
+        # After a fix, the reach of the spares left over is the next fix's,
+        # which the specification asks to be reported rather than met
+        if args.changes:
+            report.measure(f"reach {kind}", worst <= reach, detail)
         else:
-            report.check(f"reach {kind}", worst <= reach,
-                         f"worst {worst / units:.1f} um (limit {reach / units:g}) at {worst_register}"
-                         + (f", {beyond} registers beyond" if beyond else ""))
+            report.check(f"reach {kind}", worst <= reach, detail)
+        if args.changes:
+            for name in beyond:
+                print(f"    out of reach: {name} {found[name] / units:.1f} um from the nearest unused {kind}")
 
     # Connections
     spare_pins = {}
-    for name in spares:
+    for name in active:
         master = masters.get(components[name][0])
         if master is None:
             continue
@@ -365,7 +458,7 @@ def main():
         signal = [p for p in master["pins"].values() if p["use"] not in ("POWER", "GROUND")]
         return bool(signal) and all(p["direction"] == "OUTPUT" for p in signal)
 
-    ties = {name for name in spares if components[name][0] in masters and is_tie(name)}
+    ties = {name for name in active if components[name][0] in masters and is_tie(name)}
     floating = []
     badly_driven = []
     inputs = 0
@@ -384,7 +477,7 @@ def main():
             badly_driven.append(f"{name}/{pin} on {net}")
     report.check("spare inputs", not floating and not badly_driven and not twice and inputs > 0,
                  "no spare inputs" if not inputs else
-                 f"{inputs} inputs, each on one tie output of its cluster" if not (floating or badly_driven or twice)
+                 f"{inputs} inputs{scope}, each on one tie output of its cluster" if not (floating or badly_driven or twice)
                  else "; ".join(part for part in (
                      f"floating {few(floating)}" if floating else "",
                      f"not driven by one tie of its cluster {few(badly_driven)}" if badly_driven else "",
@@ -395,7 +488,7 @@ def main():
     foreign = [net for net in sorted(tie_nets) if any(i not in spares for i, _ in design["nets"][net])]
     report.check("tie nets", not foreign and bool(tie_nets),
                  "no tie nets" if not tie_nets else
-                 f"{len(tie_nets)} nets, only spare pins" if not foreign else f"reach other pins: {few(foreign)}")
+                 f"{len(tie_nets)} nets{scope}, only spare pins" if not foreign else f"reach other pins: {few(foreign)}")
 
     busy = []
     outputs = 0
@@ -410,7 +503,7 @@ def main():
             busy.append(f"{name}/{pin} on {net}")
     report.check("spare outputs", not busy and outputs > 0,
                  "no spare outputs" if not outputs else
-                 f"{outputs} outputs, each open or alone on its net" if not busy else f"connected: {few(busy)}")
+                 f"{outputs} outputs{scope}, each open or alone on its net" if not busy else f"connected: {few(busy)}")
 
     leaks = []
     for net in sorted(spare_nets):
@@ -420,14 +513,14 @@ def main():
         elif net in design["clock_nets"]:
             leaks.append(f"{net} is a clock net")
     report.check("spare isolation", not leaks,
-                 f"{len(spare_nets)} spare nets, no port, no other cell, no clock net" if not leaks
+                 f"{len(spare_nets)} spare nets{scope}, no port, no other cell, no clock net" if not leaks
                  else f"{few(leaks)}")
 
     chained, chain_errors = read_chains(args.chains)
-    in_chain = [name for name in chained if name in spares]
+    in_chain = [name for name in chained if name in active]
     missing = [name for name in chained if name not in components]
     report.check("scan chains", not in_chain and not missing and not chain_errors and bool(chained),
-                 f"{len(chained)} flops, no spare" if not (in_chain or missing or chain_errors or not chained)
+                 f"{len(chained)} flops, no {'unused ' if args.changes else ''}spare" if not (in_chain or missing or chain_errors or not chained)
                  else "; ".join(part for part in (
                      f"spares chained {few(in_chain)}" if in_chain else "",
                      f"not in the DEF {few(missing)}" if missing else "",
@@ -440,7 +533,7 @@ def main():
                  "no spares" if not spares else f"{len(spares)} FIXED" if not loose else f"not fixed: {few(loose)}")
 
     if args.base:
-        base = read_def(args.base, ("COMPONENTS",))
+        base = read_def(args.base, ("COMPONENTS", "NETS") if args.changes else ("COMPONENTS",))
         base_spares = {name: c for name, c in base["components"].items() if name.startswith("spare_")}
         changed = [name for name, c in sorted(base_spares.items()) if components.get(name) != c]
         added = sorted(set(n for n in components if n.startswith("spare_")) - set(base_spares))
@@ -452,10 +545,29 @@ def main():
                      f"{len(base_spares)} of {len(base_spares)} unchanged, none added" if not problems
                      else "; ".join(problems))
 
+        # Spares whose connections moved must be exactly the used ones
+        if args.changes:
+            common = sorted(name for name in base_spares if name in spares
+                            and base_spares[name][0] == components[name][0] and components[name][0] in masters)
+            now = pin_nets(design, set(common), masters)
+            then = pin_nets(base, set(common), masters)
+            moved = {name for name in common if now[name] != then[name]}
+            unlisted = sorted(moved - set(used))
+            idle = sorted(name for name in used if name in common and name not in moved)
+            problems = [f"changed without a use line: {few(unlisted)}" if unlisted else "",
+                        f"used but unchanged: {few(idle)}" if idle else ""]
+            problems = [p for p in problems if p]
+            report.check("spare changes", not problems and bool(common),
+                         "; ".join(problems) if problems else
+                         f"{len(moved)} spares with new connections, each with a use line, "
+                         f"{len(common) - len(moved)} as in the base")
+
     if report.failed:
         print(f"spare-check: FAIL {len(report.failed)} of {report.count} checks ({few(report.failed, 4)})")
         return 1
     print(f"spare-check: PASS {report.count} checks, {len(spares)} spares in {clusters} clusters")
+    if report.missed:
+        print(f"spare-check: reach of the unused spares missed for {', '.join(report.missed)}")
     return 0
 
 

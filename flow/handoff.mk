@@ -6,6 +6,7 @@
 HANDOFF_FROM ?= $(ECO_DIR)
 HANDOFF_FLOW_HOME ?= $(abspath $(KIT_HOME))
 HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_CHANGES ?=
 HANDOFF_THREADS ?= 4
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_SHIFT_CORNERS := ss ff
@@ -61,8 +62,8 @@ $(HANDOFF_DIR)/beamish_tph.lef: $(HANDOFF_WORK)/inputs.sha256 flow/handoff_lef.t
 	echo "handoff: beamish_tph.lef in $$(( $$(date +%s) - start )) s"
 
 # Spare cells, from the routed DEF
-$(HANDOFF_DIR)/beamish_tph_spares.txt: $(HANDOFF_WORK)/inputs.sha256 flow/handoff_spares.py
-	python3 flow/handoff_spares.py --def $(HANDOFF_FROM)/beamish_tph.def --out $@
+$(HANDOFF_DIR)/beamish_tph_spares.txt: $(HANDOFF_WORK)/inputs.sha256 flow/handoff_spares.py $(HANDOFF_CHANGES)
+	python3 flow/handoff_spares.py --def $(HANDOFF_FROM)/beamish_tph.def --out $@ $(if $(HANDOFF_CHANGES),--changes $(HANDOFF_CHANGES))
 
 # Timing views
 # write_timing_model counts a port's driving cell into every arc of the
@@ -94,7 +95,7 @@ $(HANDOFF_SHIFT_TIMING): $(HANDOFF_DIR)/beamish_tph_shift_%.lib: $(HANDOFF_WORK)
 
 # Read-back check
 HANDOFF_CHECK_ARGS = --dir $(HANDOFF_DIR) --def $(HANDOFF_FROM)/beamish_tph.def --timer "$(PLACE_ROUTE)" \
-	--tech-lef $(HANDOFF_FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+	--tech-lef $(HANDOFF_FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(if $(HANDOFF_CHANGES),--changes $(HANDOFF_CHANGES))
 
 handoff-check: handoff
 	python3 checks/handoff_check.py $(HANDOFF_CHECK_ARGS)

@@ -72,14 +72,32 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="routed DEF")
     parser.add_argument("--out", required=True, help="map to write")
+    parser.add_argument("--changes", help="change list of a metal revision, whose used spares are marked")
     args = parser.parse_args()
+
+    used = {}
+    if args.changes:
+        with open(args.changes) as stream:
+            for line in stream:
+                words = line.split("#")[0].split()
+                if words[:1] == ["use"]:
+                    used[words[1]] = " ".join(words[2:])
+        if not used:
+            fail(f"{args.changes}: no use line")
 
     (x0, y0), units, spares = spare_cells(args.def_file)
     lines = [f"# Spare cells of beamish_tph, from {os.path.basename(args.def_file)}",
              "# Places in um from the die's lower-left corner, as in the LEF; orientation as in the DEF",
              "# instance master x y orientation"]
+    if used:
+        lines.insert(2, f"# A sixth word 'used' marks the {len(used)} spare cells that the metal change of "
+                        f"{os.path.basename(args.changes)} puts to work")
     for name, master, x, y, orientation in sorted(spares):
-        lines.append(f"{name} {master} {microns(x - x0, units)} {microns(y - y0, units)} {orientation}")
+        mark = " used" if name in used else ""
+        lines.append(f"{name} {master} {microns(x - x0, units)} {microns(y - y0, units)} {orientation}{mark}")
+    unknown = set(used) - {spare[0] for spare in spares}
+    if unknown:
+        fail(f"used spares not in the DEF: {sorted(unknown)}")
     with open(args.out + ".new", "w") as stream:
         stream.write("\n".join(lines) + "\n")
     os.replace(args.out + ".new", args.out)

@@ -91,6 +91,10 @@ def empty_spare_map(text):
     return "".join(line for line in text.splitlines(keepends=True) if line.startswith("#"))
 
 
+def unmark_used_spare(text):
+    return re.sub(r" used$", "", text, count=1, flags=re.M)
+
+
 def fast_from_slow(text):
     # Slow delays under the fast view's name, like a view written with both corners loaded
     return text.replace("library (beamish_tph_ss)", "library (beamish_tph_ff)", 1)
@@ -115,6 +119,11 @@ CASES = [
     ("spare map emptied", "_spares.txt", "_spares.txt", empty_spare_map, "spares present", "0 spare cells in the map"),
 ]
 
+# With a metal revision's change list only
+CHANGE_CASES = [
+    ("used spare unmarked", "_spares.txt", "_spares.txt", unmark_used_spare, "spares marked used", "differing: spare_"),
+]
+
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
@@ -123,10 +132,13 @@ def main():
     parser.add_argument("--timer", required=True)
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--work", required=True)
+    parser.add_argument("--changes")
     args = parser.parse_args()
 
+    cases = CASES + (CHANGE_CASES if args.changes else [])
+    extra = ["--changes", args.changes] if args.changes else []
     missed = 0
-    for name, view, source, spoil, check, words in CASES:
+    for name, view, source, spoil, check, words in cases:
         folder = os.path.join(args.work, name.replace(" ", "_"))
         shutil.rmtree(folder, ignore_errors=True)
         os.makedirs(folder)
@@ -146,13 +158,13 @@ def main():
                 stream.write(spoiled)
 
         result = subprocess.run([sys.executable, "checks/handoff_check.py", "--dir", folder, "--def", args.def_file,
-                                 "--timer", args.timer, "--tech-lef", args.tech_lef], capture_output=True, text=True)
+                                 "--timer", args.timer, "--tech-lef", args.tech_lef] + extra, capture_output=True, text=True)
         lines = [line for line in result.stdout.splitlines() if line.startswith(f"FAIL {check}:")]
         caught = result.returncode != 0 and any(words in line for line in lines)
         print(f"{'caught' if caught else 'MISSED'} {name}: exit {result.returncode}, "
               + (lines[0] if lines else f"no FAIL {check}"))
         missed += not caught
-    print(f"bad inputs: {len(CASES) - missed} of {len(CASES)} caught")
+    print(f"bad inputs: {len(cases) - missed} of {len(cases)} caught")
     return 1 if missed else 0
 
 
