@@ -165,3 +165,109 @@ that the testbench lists against these findings.
      - Every drop (malformed, poisoned, zero-length) is decided at the FIFO
        head and takes no tracker entry.
      - Run ``shapes``, check ``dropped_tlps_no_entry``
+
+Revision 1.2
+------------
+
+Revision 1.2 adds ``CTRL.stash_disable`` as a metal-only change of release
+1.1's layout. Its plan was reviewed the same way, from the change's request,
+the RTL, the testbench and the spare-cell and ECO scripts. Rows C1 to C6 are
+the cases the change must get right, and F1 to F5 the findings of that
+review. Runs are those of the revision 1.2 testbench (``make rev1_2-bench``),
+and checks are named as that testbench prints them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 32 23
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A ``CTRL`` write that lands while a multi-line TLP is leaving could
+       give its first lines one steering and its last lines another.
+     - High
+     - The bit is read with the table entry at the TLP's first line and
+       carried with the other steering fields, so the masking acts on the
+       first line's bank select alone.
+     - Run ``workload``, check ``stash_toggle`` (31 changes under full-rate
+       TLPs of 2 to 16 lines)
+   * - C2
+     - Masking only the stash enable would leave the entry's level on a
+       line that leaves as an invalidating write.
+     - High
+     - The level's terms take the masked bank select too.
+     - Run ``shapes``, check ``stash_disabled_steering`` (all 16 target and
+       level pairs), and every run's check of the level on a write without
+       stash
+   * - C3
+     - Masking the whole bank select would also change the target.
+     - High
+     - The target's terms keep the unmasked bank select.
+     - Run ``shapes``, check ``stash_disabled_steering``
+   * - C4
+     - A write of ``default_target`` could disturb ``stash_disable``, or the
+       reverse, and the reserved bits could read back.
+     - Medium
+     - One write enable for the register, each field from its own bits;
+       bits 31:3 read as zero.
+     - Run ``apb_traffic``, check ``ctrl_fields``
+   * - C5
+     - The bit must clear with a core reset and keep its value over an APB
+       reset, and a write that meets a core reset may be lost.
+     - Medium
+     - Reset with the rest of ``CTRL``. The bench treats a write that meets
+       a core reset as in doubt for bit 2 as for bits 1:0.
+     - Runs ``core_reset``, checks ``ctrl_reset`` and
+       ``ctrl_write_meets_reset``, and ``apb_reset``, check
+       ``default_target_kept``
+   * - C6
+     - Release 1.1 ignored ``CTRL`` bits 31:2, so software for 1.1 that
+       writes a nonzero upper word turns stashing off on 1.2.
+     - Medium
+     - Stated as a compatibility note in *Beamish-TPH interface*, section
+       "Revision 1.2".
+     - Run ``shapes``, check ``upper_word_compat``
+   * - F1
+     - An incremental route of the changed nets also reroutes neighbours
+       and clock trunks, so layers that the change does not need would
+       still differ.
+     - High
+     - Every other net is held as special wiring in a scratch layout read
+       from DEF, only the changed nets are routed, on M2 to M4, and their
+       wiring is spliced into the DEF. The change avoids every net that
+       runs above M4 in 1.1.
+     - Sign-off ``frozen`` (base layers and V4 to M9 unchanged, 51 nets
+       rerouted, all the change's own)
+   * - F2
+     - RTL, reference model and bench changed in separate places could
+       drift, and a change to ``rtl/`` or ``tb/`` would rebuild the frozen
+       flows.
+     - Medium
+     - One patch, ``eco/rev1_2.patch``, applied by make to a copy, with its
+       own design description ``eco/design_1_2.json``.
+     - ``make rev1_2``; sign-off of ``beamish_tph-meco`` judges the copy
+   * - F3
+     - Revision 1.2's function would be checked only outside CI.
+     - Medium
+     - CI runs lock, design, bench, mutants and coverage on 1.2 after the
+       frozen RTL's.
+     - ``make ci`` (``ci-function-1-2``)
+   * - F4
+     - A spare flop has no scan input, so the new register would break
+       full scan.
+     - High
+     - A spare AOI22 with inverters on the scan enable and the scan input
+       makes an inverting scan stage, spliced into chain 5 ahead of
+       ``ctrl_default_target[0]``.
+     - ``make meco-own-checks`` (scan shift through every chain of 1.2's
+       netlist, shift-mode views)
+   * - F5
+     - The bench's start-up wrote a random word to ``CTRL``, which on 1.2
+       would turn stashing off in runs not meant to test it.
+     - Medium
+     - Random ``CTRL`` words clear bit 2 except in the cases that test it,
+       and the rule for a write lost to a reset covers bit 2.
+     - All twelve runs on 1.2; run ``shapes``, check ``upper_word_compat``

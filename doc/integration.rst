@@ -14,7 +14,11 @@ Every hand-off view comes from one routed database, the ECO's, which is the
 base design closed again on the updated kit (see *Kit update* below).
 ``make handoff`` builds them into ``build/handoff/`` from
 ``build/eco/route/``, and ``make handoff-check`` reads them back. The views
-are built, never committed.
+are built, never committed. Revision 1.2 is the same layout with a metal
+change (see *Revision 1.2* below). ``make meco-handoff`` builds its views,
+the same set, into ``build/meco/handoff/`` from ``build/meco/route/``, and
+``make meco-handoff-check`` reads them back and checks that its LEF is the
+same as release 1.1's.
 
 =============================== ==========================================================
 View                            Content and how it is made
@@ -215,9 +219,12 @@ register uses a spare flop: its clock pin leaves the tie net for the nearest
 clock-tree leaf net of the same clock and gating (the output of a clock
 buffer or clock gate that drives registers within a few microns), and the
 block must then be timed again, since that leaf gains a pin and a wire. The
-spare flops have no scan input, so such a register is not scanned. Every
-register of the release 1.1 layout has a spare of each kind within 21.8 um
-(Manhattan, cell centre to cell centre; ``make spare-check``, runs r13 and r15).
+spare flops have no scan input, so such a register is scanned through a
+spare AOI22 as its scan multiplexer, as revision 1.2 does. Every register of
+the release 1.1 layout has a spare of each kind within 21.8 um (Manhattan,
+cell centre to cell centre; ``make spare-check``, runs r13 and r15). In
+revision 1.2's map, the 27 spares that its change uses carry a sixth word,
+``used``.
 
 Scan
 ----
@@ -266,3 +273,57 @@ Nets routed again                            3,499
 Each ``FAx1`` became ``MAJIxp5`` for the inverted carry and ``XOR2x2`` with
 ``XNOR2x2`` for the inverted sum. The ECO netlist is proved equivalent to the base's synthesized netlist in
 functional mode (``make eco-equiv``).
+
+Revision 1.2
+------------
+
+Revision 1.2 adds ``CTRL.stash_disable`` (bit 2), which turns stashing off
+for the whole unit: every line then leaves as an invalidating write to the
+target it would have had. Note that release 1.1 ignored ``CTRL`` bits 31:2,
+so software for 1.1 that writes a nonzero upper word to ``CTRL`` turns
+stashing off on 1.2 (*Beamish-TPH interface*, section "Revision 1.2").
+Nothing else at the ports changes: the pins, the abstract, the port timing
+and the clock pins are those of release 1.1.
+
+The change is made in metal on release 1.1's kit-update layout. Only six
+masks differ from 1.1's: V1, M2, V2, M3, V3 and M4. Every other layer of the
+GDS is the same, M1 included, whose new via landings lie inside its existing
+shapes (``make meco-masks``, run r17).
+
+=========================== ====================================================
+Item                        Revision 1.2
+=========================== ====================================================
+Spare cells used            27, in clusters 28 and 29 (marked ``used`` in the map)
+New register                ``spare_c29_dff0``, on clock leaf
+                            ``clknet_leaf_170_clk_core``
+Scan                        Chain 5, position 433, ahead of
+                            ``u_core_regs.ctrl_default_target[0]``; the chain is
+                            932 flops long
+Nets routed again           51, all on M2 to M4
+Cells added, moved, resized None in the layout (sign-off ``frozen``)
+=========================== ====================================================
+
+The clock trees keep release 1.1's figures above: at SS the ``clk_core``
+registers still arrive 312 to 367 ps after the pin (mean 321 ps, skew
+54 ps), now 13,979 of them, and the leaf that gains the flop arrives 0.6 ps
+later (317.5 against 316.9 ps at its buffer's output). ``clk_apb`` moves by
+0.2 ps at most. Hold at the ports in the views' condition stays +5.6 ps at
+SS, +7.2 ps at TT and +10.4 ps at FF.
+
+The change loads weak gates on two crossing paths whose limit is 1 ns. The
+paths through the fix, timed in the SS view as it is written (one corner,
+5% OCV, ports undriven, run r17):
+
+==================================================== ======== ========
+Path                                                 1.1      1.2
+==================================================== ======== ========
+Crossing into ``ctrl_default_target[0]``             +76.0 ps +52.4 ps
+Crossing into ``acknowledge_data[2]``                +147.7   +61.2
+Through the stash enable into the tracker            +376.4   +302.1
+From ``bank_select``                                 +333.2   +338.3
+From ``stash_disable``                               none     +305.6
+Into ``stash_disable``, setup                        none     +175.6
+Into ``stash_disable``, hold at FF                   none     +70.7
+==================================================== ======== ========
+
+The first row is the worst setup path of the SS view in both releases.

@@ -209,19 +209,26 @@ and bytes outside the payload are clear.
 When TH is set, the TLP's entry is read from the steering table at index
 {ST, PH}. When TH is clear, the table is not read.
 
-============================ ================= =================================
-Line field                   TH set            TH clear
-============================ ================= =================================
-target queue                 entry target      ``CTRL.default_target``
-stash                        entry stash_en    0
-stash level                  entry level (*)   0
-============================ ================= =================================
+============================ ===================== =================================
+Line field                   TH set                TH clear
+============================ ===================== =================================
+target queue                 entry target          ``CTRL.default_target``
+stash                        entry stash_en (*)    0
+stash level                  entry level (**)      0
+============================ ===================== =================================
 
-(*) Zero when the entry's stash_en is clear.
+(*) Zero while ``CTRL.stash_disable`` is set (revision 1.2).
 
-The opcode follows from stash and whether all 64 byte enables are set.
-``CTRL.default_target`` and the table entry are read once for each TLP, at its
-first line, so every line of a TLP gets the same steering.
+(**) Zero when the line's stash is zero.
+
+The opcode follows from stash and whether all 64 byte enables are set, so
+with ``CTRL.stash_disable`` set every line leaves as an invalidating write to
+the target that it would have had anyway. ``CTRL`` and the table entry are
+read once for each TLP, at its first line, so every line of a TLP gets the
+same steering. A ``CTRL`` write applies to every TLP whose header beat is
+accepted after the write's APB access has ended, and to no TLP whose first
+line left before the access began. A TLP in between may take the old or the
+new value, but all of its lines take the same one.
 
 Steering table entry
 ~~~~~~~~~~~~~~~~~~~~
@@ -406,7 +413,7 @@ registers take several ``clk_apb`` cycles, since they cross into ``clk_core``.
 Offset         Name                         Access Description
 ============== ============================ ====== ==================================================
 0x0000-0x0FFC  ``TABLE[{ST, PH}]``          RW     Steering table entry, at offset 4 {ST, PH}
-0x1000         ``CTRL``                     RW     Bits 1:0 ``default_target``. Resets to 0
+0x1000         ``CTRL``                     RW     Bits 1:0 ``default_target``, bit 2 ``stash_disable``. Resets to 0
 0x1004         ``STATUS``                   RO     Bit 0 ``mesh_link_up``
 0x1008         ``MALFORMED_COUNT``          RW0    Malformed TLPs dropped
 0x100C         ``POISONED_COUNT``           RW0    Poisoned TLPs dropped
@@ -419,3 +426,20 @@ Offset         Name                         Access Description
 
 Counters are 16 bits wide in bits 15:0, saturate at 0xFFFF, and reset to zero
 with the core. RW0 means that any write clears the counter.
+
+``CTRL`` bits 31:3 are reserved: software writes them as zero, and they read
+as zero. ``CTRL`` resets with the core.
+
+Revision 1.2
+~~~~~~~~~~~~
+
+Revision 1.2 adds ``CTRL.stash_disable`` (bit 2), so that stashing can be
+turned off for the whole unit at once, for example during bring-up, without
+rewriting the 1,024 table entries one access at a time. It arrives as a
+metal fix of release 1.1's layout, and changes no port, rate, latency,
+ordering rule or counter.
+
+Note that release 1.1 ignored writes to ``CTRL`` bits 31:2 and read them as
+zero. Software written for release 1.1 that writes a nonzero upper word to
+``CTRL`` turns stashing off on revision 1.2, so it must write those bits as
+zero.

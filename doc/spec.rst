@@ -86,8 +86,9 @@ Steering and opcodes
 ~~~~~~~~~~~~~~~~~~~~
 
 The table entry gives a target (0 to 3), a stash cache level and a stash
-enable. A line leaves as a stash write when its TLP has TH set and the entry's
-stash enable is set, and as an invalidating write otherwise. Either takes the
+enable. A line leaves as a stash write when its TLP has TH set, the entry's
+stash enable is set and, in revision 1.2, ``CTRL.stash_disable`` is clear, and
+as an invalidating write otherwise. Either takes the
 full-line opcode only when all 64 byte enables are set, because a full-line
 write lets the home take all 64 bytes and would overwrite bytes that the TLP
 did not write. The table and ``CTRL`` are read once per TLP, at its first
@@ -718,7 +719,48 @@ flop moves its clock pin from the tie net to the nearest leaf net of the
 clock tree in the same clock and gating domain (the output of a clock buffer
 or clock gate that drives flops within a few microns), and must then be
 timed again, since the leaf gains about 0.6 fF of pin load and the wire. A
-spare flop has no scan input, so a register made from one is not scanned.
+spare flop has no scan input, so a register made from one is scanned through
+a spare AOI22 as its scan multiplexer, with inverters on the scan enable and
+the scan input, spliced into the nearest chain of its clock. Revision 1.2
+does so (see below).
+
+Revision 1.2
+~~~~~~~~~~~~
+
+Revision 1.2 adds ``CTRL.stash_disable`` (*Beamish-TPH interface*, section
+"Revision 1.2") as a metal fix of release 1.1's kit-update layout. The RTL
+change is one register bit in ``tph_core_regs``, written with
+``default_target`` and read back in bit 2, and a ``stash_select`` in
+``tph_realign``: the bank select of a TLP's first line with the bit applied,
+which chooses the stash enable and level while the bank select alone still
+chooses the target. Later lines carry the first line's fields, as before, so
+the bit is sampled once per TLP, in the cycle in which its first line is
+handed to the tracker.
+
+The change list ``eco/stash_disable.eco`` maps that logic onto 27 spare
+cells of two clusters, with a reason for each choice, and ``make meco``
+applies it to the routed kit-update database:
+
+=========== ================================================ =====================
+Cluster     Cells                                            Logic
+=========== ================================================ =====================
+29 (52, 72) flop, 2 AOI22, 2 OAI22 as NOR2, 3 NAND2,          register, write and
+            3 NOR2, 3 inverters, 2 buffers, tie-high          scan multiplexers,
+                                                              read select
+28 (39, 72) 3 NOR2, 2 AOI22 as NOR2, 4 inverters, NAND2,      stash masking,
+            tie-high                                          read-back
+=========== ================================================ =====================
+
+The flop takes clock leaf ``clknet_leaf_170_clk_core``, which clocks
+``ctrl_default_target``, and joins scan chain 5 ahead of
+``ctrl_default_target[0]``. Its scan multiplexer is an AOI22 with inverters on
+the scan enable and the scan input, so that the stage inverts like an SDFH
+stage and the chain stays full scan. Every net that the change routes again
+runs on M4 or below in 1.1, so its wires keep to M2 to M4 and the masks from
+V4 up stay those of 1.1. This decided two choices: the core reset comes from
+the two inputs of its root gate, since its buffered leaves run up to M7, and
+bank 3's stash and level bit 1 terms are masked after their gates, since
+bank 3's select and entry bits run on M5.
 
 Timing budgets
 --------------

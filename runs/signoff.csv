@@ -29,3 +29,20 @@ beamish_tph-eco,setup_slack_ns,0.051007
 beamish_tph-eco,synth_cells,49402
 beamish_tph-eco,timed_endpoints,59734
 beamish_tph-eco,wire_length_um,497500
+beamish_tph-meco,bench_line_rate_pct,99.98
+beamish_tph-meco,bench_line_rate_stash_disabled_pct,100
+beamish_tph-meco,bench_request_latency_cycles,9
+beamish_tph-meco,bench_request_latency_stash_disabled_cycles,9
+beamish_tph-meco,cell_area_um2,9352.41
+beamish_tph-meco,core_area_um2,23376.4
+beamish_tph-meco,die_area_um2,24765.6
+beamish_tph-meco,excepted_endpoints,4718
+beamish_tph-meco,exceptions,18
+beamish_tph-meco,hold_slack_ns,0.01333
+beamish_tph-meco,max_delays_ns,1
+beamish_tph-meco,period_ns,1
+beamish_tph-meco,power_mw,89.2908
+beamish_tph-meco,setup_slack_ns,0.051349
+beamish_tph-meco,synth_cells,49311
+beamish_tph-meco,timed_endpoints,59737
+beamish_tph-meco,wire_length_um,497743
