@@ -28,8 +28,9 @@ ci: ci-function ci-function-1-2 place equiv ci-early floorplan-check
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/function
 
-# Revision 1.2's RTL and bench, from the patched copy
-ci-function-1-2: rev1_2
+# Revision 1.2's RTL and bench, from the patched copy. Its variant names
+# the updated kit's libraries, so the kit copy is made first.
+ci-function-1-2: rev1_2 kit
 	signoff run $(SIGNOFF_CONFIG) -D variant=meco --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/function_1_2
 
 ci-early: place
