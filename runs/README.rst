@@ -36,6 +36,8 @@ r16    605bdac  clean ``make signoff``,   +51.0 (3) 0        +13.3 (3) 0        
                 release 1.1, base and ECO
 r17    087f1b3  revision 1.2 in metal,    +51.3 (4) 0        +13.3 (4) 0        0        9,352 (4)   ``r17_metal_eco.rst``
                 working tree ``--record``
+r18    1b8cc41  clean ``make signoff``,   +51.3 (4) 0        +13.3 (4) 0        0        9,352 (4)   ``r18_release.rst``
+                release 1.2, all three
 ====== ======== ========================= ========= ======== ========= ======== ======== =========== =====================================
 
 (1) OpenSTA on the unbuffered netlist; the synthesis estimate read 0 ps.
@@ -43,4 +45,4 @@ r17    087f1b3  revision 1.2 in metal,    +51.3 (4) 0        +13.3 (4) 0        
 (3) The ECO's; the base's are those of r08 up to r12, +79.8 ps,
     +9.8 ps and 9,189 um2 in r13 and r14, and +65.3 ps, +13.7 ps and
     9,213 um2 in r15 and r16.
-(4) Revision 1.2's (``beamish_tph-meco``); base and ECO as in r15.
+(4) Revision 1.2's (``beamish_tph-meco``); base and ECO as in r15 and r16.

@@ -101,9 +101,22 @@ and 37 registers, all beside those clusters, against the 25 um of the plan.
 M2, V2, M3, V3 and M4 differ, and every other layer is the same. M1 gains 28
 shapes, all inside existing M1 shapes.
 
-Not checked
+DRC windows
 -----------
 
-The DRC deck ran on 55 of the die's 273 windows, as sign-off draws them, and
-no window was chosen to cover clusters 28 and 29. The router's own check on
-the whole layout found no violation.
+The DRC deck runs on 55 of the die's 273 windows, as sign-off draws them,
+and the draw of the ``--record`` run covered neither cluster. Four more runs
+of ``--only drc`` with other draws (``--seed 1`` to ``--seed 4``) passed,
+and the windows of the first two cover both clusters and the realigner's
+gates beside cluster 28 (x 28.7 to 59.2 um, y 64.4 to 74.9 um). The
+router's own check on the whole layout found no violation. The long wire
+of the write data from the APB registers (about 40 um on M3) was not
+checked along its whole length.
+
+.. code-block:: text
+
+   --seed 1: PASS  drc  3 of 3 items passed, 702 s  (window 48.2 64.4 59.2 74.9: cluster 29)
+   --seed 2: PASS  drc  3 of 3 items passed, 634 s  (windows 28.7 to 49.5, 64.4 to 74.9: cluster 28;
+                                                     48.2 64.4 59.2 74.9: cluster 29)
+   --seed 3: PASS  drc  3 of 3 items passed, 685 s
+   --seed 4: PASS  drc  3 of 3 items passed, 793 s
