@@ -14,6 +14,7 @@ include tools/tools.mk
 -include checks/checks.mk
 -include eco/eco.mk
 -include eco/rev1_2.mk
+-include flow/1g2.mk
 -include flow/handoff.mk
 -include flow/probe.mk
 

@@ -46,6 +46,58 @@ foreach inst [$block getInsts] {
 }
 puts "clock tree: [dict size $macro_pins] macros taken off the clock nets"
 
+# Port registers off the tree
+# With a lead set, the TLP port registers come off the tree too and are hung
+# back below in groups, each on a buffer of its own, so that they are clocked
+# ahead of the mean arrival with less insertion delay than the rest.
+proc tlp_port_registers {block} {
+    set found {}
+    foreach bterm [$block getBTerms] {
+        if {![string match tlp_* [$bterm getName]] || [$bterm getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set nets [list [$bterm getNet]]
+        if {[$bterm getIoType] eq "INPUT"} {
+            foreach iterm [[$bterm getNet] getITerms] {
+                if {[string match port_buffer_* [[$iterm getInst] getName]]} {
+                    lappend nets [[[$iterm getInst] findITerm Y] getNet]
+                }
+            }
+            foreach net $nets {
+                foreach iterm [$net getITerms] {
+                    if {[[[$iterm getInst] getMaster] isSequential] && [[$iterm getMTerm] getName] eq "D"} {
+                        dict set found [$iterm getInst] 1
+                    }
+                }
+            }
+        } else {
+            set driver [[$bterm getNet] getFirstOutput]
+            while {$driver ne "NULL" && ![[[$driver getInst] getMaster] isSequential]} {
+                set input [lindex [lmap iterm [[$driver getInst] getITerms] {
+                    if {![$iterm isInputSignal]} continue
+                    set iterm
+                }] 0]
+                set driver [expr {$input eq "" ? "NULL" : [[$input getNet] getFirstOutput]}]
+            }
+            if {$driver ne "NULL"} {
+                dict set found [$driver getInst] 1
+            }
+        }
+    }
+    return [dict keys $found]
+}
+set port_registers {}
+if {$::setting(port_register_clock_lead) ne ""} {
+    foreach inst [tlp_port_registers $block] {
+        set iterm [$inst findITerm CLK]
+        if {[$iterm getNet] in $clock_nets} {
+            lappend port_registers [list $inst [$iterm getNet]]
+            $iterm disconnect
+        }
+    }
+    puts "clock tree: [llength $port_registers] TLP port registers taken off the clock nets"
+}
+
 # Trees
 # RVT buffers only, as the Vt plan wants. The skew bound keeps the builder
 # from spending skew on data paths, and stays under the 50 ps in which port
@@ -110,6 +162,54 @@ foreach {inst pins} $macro_pins {
     dict set macro_buffers $buffer [list $clock_net $pin_x $pin_y [lindex $pins 0 0] [$inst getName]]
 }
 
+# Port register groups
+# Sorted by height, a group closes at 16 registers or when it would span more
+# than 10 um either way. Its buffer stands at the group's centre.
+set buffer_lead {}
+set group {}
+set groups {}
+foreach entry [lsort -command {apply {{a b} {
+    expr {[lindex [[lindex $a 0] getLocation] 1] - [lindex [[lindex $b 0] getLocation] 1]}
+}}} $port_registers] {
+    set candidate [concat $group [list $entry]]
+    set xs [lmap item $candidate {lindex [[lindex $item 0] getLocation] 0}]
+    set ys [lmap item $candidate {lindex [[lindex $item 0] getLocation] 1}]
+    if {[llength $group] == 16 || [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > 10 * $dbu
+            || [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] > 10 * $dbu} {
+        lappend groups $group
+        set group [list $entry]
+    } else {
+        set group $candidate
+    }
+}
+if {[llength $group]} {
+    lappend groups $group
+}
+set index 0
+foreach group $groups {
+    set clock_net [lindex $group 0 1]
+    set xs [lmap item $group {lindex [[lindex $item 0] getLocation] 0}]
+    set ys [lmap item $group {lindex [[lindex $item 0] getLocation] 1}]
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx6f_ASAP7_75t_R] tlp_port_clock_buffer_$index]
+    set net [odb::dbNet_create $block tlp_port_clock_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    foreach item $group {
+        [[lindex $item 0] findITerm CLK] connect $net
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set first [lindex $group 0 0]
+    dict set macro_buffers $buffer [list $clock_net $x $y CLK [$first getName]]
+    dict set buffer_lead $buffer $::setting(port_register_clock_lead)
+    incr index
+}
+if {$index} {
+    puts "clock tree: TLP port registers in $index groups"
+}
+
 # The buffer's delay is first measured on the nearest tap.
 foreach {buffer place} $macro_buffers {
     lassign $place clock_net pin_x pin_y pin_name inst_name
@@ -139,6 +239,9 @@ foreach pass {1 2} {
     foreach {buffer place} $macro_buffers {
         lassign $place clock_net pin_x pin_y pin_name inst_name
         set mean [dict get $means $clock_net]
+        if {[dict exists $buffer_lead $buffer]} {
+            set mean [expr {$mean - [dict get $buffer_lead $buffer]}]
+        }
         set delay [expr {[slow_arrival $inst_name $pin_name] - [slow_arrival [$buffer getName] A]}]
         set best ""
         foreach candidate [dict get $taps $clock_net] {
@@ -178,7 +281,7 @@ foreach scene $scenes {
 }
 
 repair_design
-repair_timing -setup -setup_margin 20
+repair_timing -setup -setup_margin $::setting(cts_setup_margin)
 
 # Hold repair
 # The LVT delay cells are freed for this call alone. Left free, setup repair
@@ -186,7 +289,7 @@ repair_timing -setup -setup_margin 20
 # untimed scan_en tree, whose edges they then blunt.
 set delay_cells [get_lib_cells HB*_ASAP7_75t_L]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin $::setting(cts_hold_margin)
 set_dont_use $delay_cells
 
 detailed_placement

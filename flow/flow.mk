@@ -27,7 +27,10 @@ outline:
 # Each stage hangs on a stamp of the content of its inputs, rewritten only when
 # that content changes, so that make restarts from the first stage whose
 # script, netlist, constraints or upstream database changed.
-STAGE_SCRIPTS := flow/platform.tcl flow/checks.tcl flow/scan.tcl tools/tools.mk
+# FLOW_SETTINGS names a part's own settings, read after flow/settings.tcl
+FLOW_SETTINGS ?=
+export FLOW_SETTINGS
+STAGE_SCRIPTS := flow/platform.tcl flow/settings.tcl $(FLOW_SETTINGS) flow/checks.tcl flow/scan.tcl tools/tools.mk
 STAGE_ENV = OUT=$(PLACE_DIR) NETLIST=$(SYN_DIR)/beamish_tph.v SDC=$(PLACE_SDC) \
 	THREADS=$(PLACE_THREADS) OUTLINE=$(PLACE_OUTLINE)
 
@@ -103,7 +106,7 @@ ROUTE_THREADS ?= 8
 ROUTE_PLACED ?= $(PLACE_DIR)/3_place.odb
 SHIFT_SDC ?= constraints/shift.sdc
 KLAYOUT ?= klayout
-ROUTE_SCRIPTS := flow/platform.tcl flow/corners.tcl flow/checks.tcl tools/tools.mk
+ROUTE_SCRIPTS := flow/platform.tcl flow/settings.tcl $(FLOW_SETTINGS) flow/corners.tcl flow/checks.tcl tools/tools.mk
 POST_ROUTE_REPAIR ?= tools/post_route_repair.tcl
 ROUTE_ENV = OUT=$(ROUTE_DIR) PLACED=$(ROUTE_PLACED) SDC=$(PLACE_SDC) SHIFT_SDC=$(SHIFT_SDC) THREADS=$(ROUTE_THREADS) \
 	ROUTED=$(ROUTE_DIR)/5_route.odb STAGE=5_repair REPAIRED=$(ROUTE_DIR)/5_repair.odb \

@@ -17,6 +17,82 @@ check_supplies floorplan
 # most of the free rows and keeps room for repair and the tree.
 global_placement -timing_driven -routability_driven -skip_io -density 0.60
 
+# Port registers at their pins
+# A TLP input that only feeds flops has them moved beside its pin, and so has
+# the flop behind tlp_ready, so that the root port's driver sees a short net.
+# A pin beside a macro channel keeps its register where the placer put it.
+if {$::setting(port_registers_at_pins)} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set channels [lmap blockage [$block getBlockages] {
+        if {![$blockage isSoft]} continue
+        $blockage getBBox
+    }]
+    set moved 0
+    set at_pins {}
+    foreach bterm [$block getBTerms] {
+        set port [$bterm getName]
+        if {![string match tlp_* $port] || [$bterm getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set net [$bterm getNet]
+        set flops {}
+        if {[$bterm getIoType] eq "INPUT"} {
+            foreach iterm [$net getITerms] {
+                set master [[$iterm getInst] getMaster]
+                if {![$master isSequential] || [$master isBlock] || [[$iterm getMTerm] getName] ne "D"} {
+                    set flops {}
+                    break
+                }
+                lappend flops [$iterm getInst]
+            }
+        } else {
+            set driver [$net getFirstOutput]
+            while {$driver ne "NULL" && ![[[$driver getInst] getMaster] isSequential]} {
+                set input [lindex [lmap iterm [[$driver getInst] getITerms] {
+                    if {![$iterm isInputSignal]} continue
+                    set iterm
+                }] 0]
+                set driver [expr {$input eq "" ? "NULL" : [[$input getNet] getFirstOutput]}]
+            }
+            if {$driver ne "NULL"} {
+                lappend flops [$driver getInst]
+            }
+        }
+        if {![llength $flops]} {
+            continue
+        }
+        set pin_box [$bterm getBBox]
+        set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        set x [$core xMin]
+        set inside 0
+        foreach box $channels {
+            if {$x >= [$box xMin] && $x < [$box xMax] && $pin_y >= [$box yMin] && $pin_y < [$box yMax]} {
+                set inside 1
+            }
+        }
+        if {$inside} {
+            continue
+        }
+        foreach flop $flops {
+            lappend at_pins [list $pin_y $flop]
+        }
+    }
+
+    # The pins stand 0.18 um apart, closer than the rows, so the registers
+    # go into two columns, alternately by height, and legalization need not
+    # move them far.
+    foreach entry [lsort -integer -index 0 $at_pins] {
+        lassign $entry pin_y flop
+        set master [$flop getMaster]
+        set x [expr {[$core xMin] + ($moved % 2) * ([$master getWidth] + round(0.108 * [$block getDbUnitsPerMicron]))}]
+        $flop setLocation $x [expr {$pin_y - [$master getHeight] / 2}]
+        $flop setPlacementStatus PLACED
+        incr moved
+    }
+    puts "global placement: $moved port registers moved to their pins"
+}
+
 estimate_parasitics -placement
 puts [format "global placement: worst setup slack %.1f ps, total %.1f ps" [sta::worst_slack -max] [sta::total_negative_slack -max]]
 

@@ -14,6 +14,32 @@ pad_cells
 # A port that meets logic directly gets a buffer of its own, so that the pin's
 # load and the logic's drive are fixed by one known cell. Ports that end on a
 # flop's data pin, and the clocks, keep their direct connection.
+proc buffer_port {bterm} {
+    set block [ord::get_db_block]
+    set net [$bterm getNet]
+    set port [$bterm getName]
+    set base [regsub -all {[\[\]]} $port _]
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx2_ASAP7_75t_R \
+        -buffer_name port_buffer_$base -net_name port_net_$base
+    if {$::setting(port_buffers_at_pins) && [string match tlp_* $port]} {
+        set buffer ""
+        foreach iterm [[$bterm getNet] getITerms] {
+            if {[string match port_buffer_${base}* [[$iterm getInst] getName]]} {
+                set buffer [$iterm getInst]
+            }
+        }
+        if {$buffer eq ""} {
+            fail "no port buffer found on $port"
+        }
+        set pin_box [$bterm getBBox]
+        set x [expr {[[$block getCoreArea] xMin] + ([$bterm getIoType] eq "INPUT" ? 0 : round(0.5 * [$block getDbUnitsPerMicron]))}]
+        $buffer setLocation $x [expr {([$pin_box yMin] + [$pin_box yMax]) / 2 - [[$buffer getMaster] getHeight] / 2}]
+        $buffer setPlacementStatus PLACED
+    }
+    # Timing repair would otherwise move loads back onto the port's net
+    $net setDoNotTouch 1
+}
+
 set port_buffers 0
 foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]
@@ -39,11 +65,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     if {!$meets_logic} {
         continue
     }
-    set base [regsub -all {[\[\]]} $port _]
-    insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx2_ASAP7_75t_R \
-        -buffer_name port_buffer_$base -net_name port_net_$base
-    # Timing repair would otherwise move loads back onto the port's net
-    $net setDoNotTouch 1
+    buffer_port $bterm
     incr port_buffers
 }
 puts "place: $port_buffers port buffers"
@@ -131,6 +153,32 @@ foreach inst [$block getInsts] {
     incr moved_registers
 }
 puts "place: $moved_registers registers moved out of the macro channels"
+
+# A TLP input whose register is now more than 4 um from its pin gets a buffer
+# on the pin.
+if {$::setting(port_buffers_at_pins)} {
+    set pin_buffers 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {![string match tlp_* [$bterm getName]] || [$bterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL"
+                || [$net isDoNotTouch]} {
+            continue
+        }
+        set pin_box [$bterm getBBox]
+        set far 0
+        foreach iterm [$net getITerms] {
+            lassign [$iterm getAvgXY] - x y
+            if {abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin]) > 4 * $dbu} {
+                set far 1
+            }
+        }
+        if {$far} {
+            buffer_port $bterm
+            incr pin_buffers
+        }
+    }
+    puts "place: $pin_buffers TLP inputs buffered at their pins"
+}
 
 detailed_placement
 check_placement -verbose

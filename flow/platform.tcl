@@ -43,3 +43,9 @@ set_dont_use {HB*_ASAP7_75t_*}
 proc pad_cells {} {
     set_placement_padding -masters SDFHx1_ASAP7_75t_R -left 1
 }
+
+# Settings
+source [file join [file dirname [info script]] settings.tcl]
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+    source $::env(FLOW_SETTINGS)
+}

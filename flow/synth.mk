@@ -11,7 +11,10 @@ SYNTH_INPUTS := design.json $(RTL_FILES) $(wildcard constraints/*.sdc) tools/syn
 synth: $(SYN_DIR)/beamish_tph.v
 
 # Make goes by file dates, so the netlist hangs on a stamp that is rewritten
-# only when the inputs, the parameters or the tool's version change.
+# only when the inputs, the parameters or the tool's version change. With
+# SYN_GIVEN set, the netlist in SYN_DIR comes from elsewhere (the 1.2 GHz
+# part's synthesis) and is taken as it is.
+ifeq ($(SYN_GIVEN),)
 $(SYN_DIR)/inputs.sha256: FORCE
 	@mkdir -p $(@D)
 	@{ sha256sum $(SYNTH_INPUTS); echo "parameters $(SYNTH_PARAMETERS)"; $(SYNTHESIZE_VERSION); } > $@.new
@@ -21,6 +24,7 @@ $(SYN_DIR)/beamish_tph.v: $(SYN_DIR)/inputs.sha256
 	$(SYNTHESIZE) $(SYN_DIR) $(THREADS) $(SYNTH_PARAMETERS) > $(SYN_DIR)/synth.log 2>&1 \
 		|| { tail -20 $(SYN_DIR)/synth.log; exit 1; }
 	@cat $(SYN_DIR)/summary.txt
+endif
 
 # The last netlist of the flow through global placement, unless NETLIST names another
 NETLIST ?= $(BUILD)/place/beamish_tph.v

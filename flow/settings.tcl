@@ -1,0 +1,19 @@
+# Layout settings that differ between parts, with the 1.0 GHz part's values.
+# A part's own file, named by FLOW_SETTINGS, is read after this and changes
+# some of them.
+
+# Global placement
+# Port registers of the TLP bus moved onto their pins
+set ::setting(port_registers_at_pins) 0
+
+# Placement repair
+# TLP port buffers moved onto their pins
+set ::setting(port_buffers_at_pins) 0
+
+# Clock tree
+# Port registers of the TLP bus hung on buffers of their own, tapped from the
+# tree so that they are clocked this much before the mean arrival, in ps;
+# empty leaves them on the tree
+set ::setting(port_register_clock_lead) ""
+set ::setting(cts_setup_margin) 20
+set ::setting(cts_hold_margin) 15
