@@ -143,3 +143,40 @@ $(MECO_PICTURE): $(MECO_DIR)/beamish_tph.def $(MECO_CHANGES) flow/picture_spares
 		&& grep -q "^picture: .* written" $(@D)/meco_picture.log \
 		|| { rm -f $@; grep -h "^picture:" $(@D)/meco_picture.log || tail -5 $(@D)/meco_picture.log; exit 1; }
 	@grep -h "^picture:" $(@D)/meco_picture.log
+
+# Released layouts against another build of them
+# The base, the kit-update ECO and the metal ECO of this build must equal those
+# of REFERENCE (another build folder, such as a clean clone's): the DEF and the
+# routed netlist byte for byte, and the GDS layer by layer, since the GDS
+# writer stamps the write time into the file.
+REFERENCE ?=
+RELEASED_FOLDERS := route eco/route meco/route
+REBUILT_DIR ?= $(BUILD)/rebuilt
+
+.PHONY: rebuilt-same rebuilt-same-negative
+rebuilt-same:
+	@test -n "$(REFERENCE)" || { echo "rebuilt-same: name the other build with REFERENCE="; exit 1; }
+	@mkdir -p $(REBUILT_DIR); status=0; \
+	for folder in $(RELEASED_FOLDERS); do \
+		for file in beamish_tph.def beamish_tph.v; do \
+			if cmp -s $(BUILD)/$$folder/$$file $(REFERENCE)/$$folder/$$file; then echo "rebuilt-same: $$folder/$$file equal"; \
+			else echo "rebuilt-same: FAIL $$folder/$$file differs or is missing"; status=1; fi; \
+		done; \
+		log=$(REBUILT_DIR)/$$(echo $$folder | tr / _)_gds.txt; \
+		python3 checks/mask_diff.py $(REFERENCE)/$$folder/beamish_tph.gds $(BUILD)/$$folder/beamish_tph.gds > $$log 2>&1 || status=1; \
+		if grep -q "^mask-diff: 0 of [1-9][0-9]* layers changed" $$log; then echo "rebuilt-same: $$folder/beamish_tph.gds $$(tail -1 $$log | cut -d' ' -f2-)"; \
+		else echo "rebuilt-same: FAIL $$folder/beamish_tph.gds: $$(tail -1 $$log)"; status=1; fi; \
+	done; \
+	exit $$status
+
+# The same comparison of the ECO against the base, named as its own rebuild,
+# must fail on all three files
+rebuilt-same-negative:
+	@mkdir -p $(REBUILT_DIR)/negative/route
+	@for file in beamish_tph.def beamish_tph.v beamish_tph.gds; do ln -sf $(abspath $(BUILD))/eco/route/$$file $(REBUILT_DIR)/negative/route/$$file; done
+	@if $(MAKE) --no-print-directory rebuilt-same REFERENCE=$(REBUILT_DIR)/negative RELEASED_FOLDERS=route \
+			REBUILT_DIR=$(REBUILT_DIR)/negative/work > $(REBUILT_DIR)/negative.log 2>&1; then \
+		echo "MISSED: the ECO passed as a rebuild of the base"; exit 1; \
+	elif [ "$$(grep -c 'rebuilt-same: FAIL' $(REBUILT_DIR)/negative.log)" = 3 ]; then \
+		grep 'rebuilt-same: FAIL' $(REBUILT_DIR)/negative.log | sed 's/^rebuilt-same: FAIL/caught:/'; \
+	else echo "rebuilt-same-negative: not failed on all three files"; cat $(REBUILT_DIR)/negative.log; exit 1; fi
