@@ -23,8 +23,8 @@ clean:
 
 # Landing check, as .ci/run calls it
 SIGNOFF_CONFIG := signoff/beamish_tph.toml
-.PHONY: ci ci-function ci-function-1-2 ci-early
-ci: ci-function ci-function-1-2 place equiv ci-early floorplan-check
+.PHONY: ci ci-function ci-function-1-2 ci-function-1g2 ci-early
+ci: ci-function ci-function-1-2 ci-function-1g2 place equiv ci-early floorplan-check
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/function
@@ -34,18 +34,24 @@ ci-function:
 ci-function-1-2: rev1_2 kit
 	signoff run $(SIGNOFF_CONFIG) -D variant=meco --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/function_1_2
 
+# The 1.2 GHz part's lock, design and bench at its own clocks. Its RTL and
+# bench are revision 1.2's, whose mutants and coverage the group above runs.
+ci-function-1g2: rev1_2 kit
+	signoff run signoff/beamish_tph_1g2.toml --only lock,design,bench --out $(BUILD)/ci/function_1g2
+
 ci-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/beamish_tph.def --out $(BUILD)/ci/early
 
 # Sign-off: every level from a clean checkout to GDS, the kit-update ECO
-# after the base, revision 1.2's metal change after that, the sign-off
-# command on each and our own checks
+# after the base, revision 1.2's metal change after that, the 1.2 GHz part,
+# the sign-off command on each, one after another, and our own checks
 .PHONY: signoff own-checks eco-own-checks eco-equiv eco-equiv-negative meco-own-checks meco-equiv meco-equiv-negative
-signoff: gds eco-gds eco-synth meco-gds rev1_2-synth own-checks eco-own-checks meco-own-checks
+signoff: gds eco-gds eco-synth meco-gds rev1_2-synth 1g2-gds own-checks eco-own-checks meco-own-checks 1g2-own-checks
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -D variant=eco || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -D variant=meco || status=1; \
+	signoff run signoff/beamish_tph_1g2.toml || status=1; \
 	exit $$status
 
 own-checks: gds

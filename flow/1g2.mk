@@ -54,12 +54,61 @@ G12_LAYOUT = $(MAKE) --no-print-directory SYN_GIVEN=1 SYN_DIR=$(G12_SYN_DIR) \
 1g2-gds: $(G12_SYN_DIR)/beamish_tph.v
 	$(G12_LAYOUT) route gds
 
-# West-edge window of a stage's database: 1g2-window WINDOW_STAGE=4_cts
+# West-edge window of a stage's database: 1g2-window WINDOW_STAGE=4_cts, or
+# WINDOW_STAGE=beamish_tph WINDOW_SPEF=$(G12_ROUTE_DIR)/6_finish.spef for the routed part
 WINDOW_STAGE ?= 4_cts
+WINDOW_SPEF ?=
 1g2-window:
 	@mkdir -p $(G12_DIR)/window/$(WINDOW_STAGE)
-	OUT=$(G12_DIR)/window/$(WINDOW_STAGE) LAYOUT=$(G12_ROUTE_DIR)/$(WINDOW_STAGE).odb SDC=$(G12_SDC) SHIFT_SDC=$(G12_SHIFT_SDC) \
+	OUT=$(G12_DIR)/window/$(WINDOW_STAGE) LAYOUT=$(G12_ROUTE_DIR)/$(WINDOW_STAGE).odb SPEF=$(WINDOW_SPEF) SDC=$(G12_SDC) SHIFT_SDC=$(G12_SHIFT_SDC) \
 		THREADS=$(G12_THREADS) FLOW_HOME=$(abspath $(KIT_HOME)) $(PLACE_ROUTE) flow/window.tcl \
 		> $(G12_DIR)/window/$(WINDOW_STAGE)/window.log 2>&1 || { grep -h "FLOW-FAIL\|ERROR" $(G12_DIR)/window/$(WINDOW_STAGE)/window.log; tail -5 $(G12_DIR)/window/$(WINDOW_STAGE)/window.log; exit 1; }
 	@grep -h "^window:" $(G12_DIR)/window/$(WINDOW_STAGE)/window.log
 	@head -12 $(G12_DIR)/window/$(WINDOW_STAGE)/window.txt
+
+# Own checks on the 1.2 GHz part
+# The same checks as on the 1.0 GHz layouts, each on the part's own files.
+# Every call that reaches a layout target goes through $(G12_LAYOUT), so that
+# the stamps see the part's settings and nothing is rebuilt with another's.
+G12_DEF = $(G12_ROUTE_DIR)/beamish_tph.def
+G12_NETLIST = $(G12_ROUTE_DIR)/beamish_tph.v
+G12_CHAINS = $(G12_PLACE_DIR)/scan_chains.txt
+G12_HANDOFF_VARS = HANDOFF_FROM=$(G12_ROUTE_DIR) HANDOFF_DIR=$(G12_DIR)/handoff
+
+.PHONY: 1g2-own-checks 1g2-equiv 1g2-handoff 1g2-handoff-check 1g2-handoff-check-negative
+1g2-own-checks: 1g2-gds kit
+	$(MAKE) --no-print-directory withdrawn-check WITHDRAWN_NETLIST=$(G12_NETLIST)
+	$(MAKE) --no-print-directory 1g2-equiv
+	$(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLIST=$(G12_NETLIST)
+	$(G12_LAYOUT) scan-shift scan-shift-negative SCAN_NETLIST=$(G12_NETLIST) SCAN_CHAINS=$(G12_CHAINS) SCAN_DIR=$(G12_DIR)/scan_shift
+	$(G12_LAYOUT) clock-check clock-check-negative CLOCK_CHECK_LAYOUT=$(G12_ROUTE_DIR)/beamish_tph.odb \
+		CLOCK_CHECK_DIR=$(G12_DIR)/clock_check CLOCK_CHECK_FLOW_HOME=$(abspath $(KIT_HOME))
+	$(G12_LAYOUT) slvt-check slvt-check-negative SLVT_DEF=$(G12_DEF)
+	python3 checks/floorplan_check.py --routed --def $(G12_DEF) --chains $(G12_CHAINS)
+	$(G12_LAYOUT) floorplan-check floorplan-check-negative
+	$(G12_LAYOUT) macro-check macro-check-negative MACRO_DEF=$(G12_DEF) MACRO_BASE=$(BUILD)/route/beamish_tph.def
+	$(G12_LAYOUT) spare-check spare-check-negative SPARE_DEF=$(G12_DEF) SPARE_CHAINS=$(G12_CHAINS) SPARE_WORK=$(G12_DIR)/spare_check
+	$(MAKE) --no-print-directory 1g2-handoff-check 1g2-handoff-check-negative
+
+# The routed netlist against the part's synthesized netlist, in functional mode
+1g2-equiv: $(G12_SYN_DIR)/beamish_tph.v
+	$(CHECK_NETLISTS) $(G12_SYN_DIR)/beamish_tph.v $(G12_NETLIST) $(G12_DIR)/equiv $(THREADS)
+
+# Hand-off views: the same set as revision 1.2's, from the part's layout, and
+# an abstract that equals release 1.1's
+1g2-handoff: 1g2-gds
+	@$(MAKE) --no-print-directory handoff $(G12_HANDOFF_VARS)
+
+1g2-handoff-check: 1g2-handoff
+	@$(MAKE) --no-print-directory handoff-check $(G12_HANDOFF_VARS)
+	@$(MAKE) --no-print-directory handoff
+	python3 checks/lef_same.py $(HANDOFF_DIR)/beamish_tph.lef $(G12_DIR)/handoff/beamish_tph.lef
+
+1g2-handoff-check-negative: 1g2-handoff
+	@$(MAKE) --no-print-directory handoff-check-negative $(G12_HANDOFF_VARS)
+	@sed '0,/RECT  \([0-9.]*\)0 /s//RECT  \11 /' $(G12_DIR)/handoff/beamish_tph.lef > $(G12_DIR)/handoff/work/moved.lef
+	@if cmp -s $(G12_DIR)/handoff/beamish_tph.lef $(G12_DIR)/handoff/work/moved.lef; then \
+		echo "1g2-handoff: nothing to spoil in the abstract"; exit 1; fi
+	@if python3 checks/lef_same.py $(HANDOFF_DIR)/beamish_tph.lef $(G12_DIR)/handoff/work/moved.lef; then \
+		echo "MISSED: a moved rectangle passed the abstract comparison"; exit 1; \
+	else echo "caught: a moved rectangle in the abstract"; fi

@@ -226,8 +226,12 @@ foreach {buffer place} $macro_buffers {
 }
 set ::clock_tree_built 1
 set means {}
-foreach pass {1 2} {
+# Port register groups get a third pass, and at most five of them share a
+# tap net: more load there slows the net they tap.
+set passes [expr {[dict size $buffer_lead] ? {1 2 3} : {1 2}}]
+foreach pass $passes {
     estimate_parasitics -placement
+    set tap_use {}
     foreach {net clock} $clock_of {
         dict set means $net [mean_clock_arrival $clock slow]
         dict set taps $net {}
@@ -248,6 +252,15 @@ foreach pass {1 2} {
             lassign $candidate tap x y arrival
             set distance [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
             set cost [expr {abs($arrival + $delay - $mean) + 2 * max(0, $distance - 25)}]
+            if {[dict exists $buffer_lead $buffer] && [dict exists $tap_use [$tap getNet]]
+                    && [dict get $tap_use [$tap getNet]] >= 5} {
+                set cost [expr {$cost + 500}]
+            }
+            # A tap more than 10 ps early for a port group is kept for the
+            # last resort: routing moves these groups earlier still.
+            if {[dict exists $buffer_lead $buffer] && $arrival + $delay < $mean - 10} {
+                set cost [expr {$cost + 1000}]
+            }
             if {$best eq "" || $cost < $best_cost} {
                 set best $tap
                 set best_cost $cost
@@ -257,6 +270,9 @@ foreach pass {1 2} {
         }
         [$buffer findITerm A] disconnect
         [$buffer findITerm A] connect [$best getNet]
+        if {[dict exists $buffer_lead $buffer]} {
+            dict incr tap_use [$best getNet]
+        }
         puts [format "clock tree: pass %d, %s taps %s, %.1f um away, at %.1f ps plus %.1f ps, mean %.1f ps" \
             $pass [string map {\\ ""} $inst_name] [[$best getNet] getName] $best_distance $best_arrival $delay $mean]
     }

@@ -106,7 +106,7 @@ ROUTE_THREADS ?= 8
 ROUTE_PLACED ?= $(PLACE_DIR)/3_place.odb
 SHIFT_SDC ?= constraints/shift.sdc
 KLAYOUT ?= klayout
-ROUTE_SCRIPTS := flow/platform.tcl flow/settings.tcl $(FLOW_SETTINGS) flow/corners.tcl flow/checks.tcl tools/tools.mk
+ROUTE_SCRIPTS := flow/platform.tcl flow/settings.tcl $(FLOW_SETTINGS) flow/hold_trim.tcl flow/corners.tcl flow/checks.tcl tools/tools.mk
 POST_ROUTE_REPAIR ?= tools/post_route_repair.tcl
 ROUTE_ENV = OUT=$(ROUTE_DIR) PLACED=$(ROUTE_PLACED) SDC=$(PLACE_SDC) SHIFT_SDC=$(SHIFT_SDC) THREADS=$(ROUTE_THREADS) \
 	ROUTED=$(ROUTE_DIR)/5_route.odb STAGE=5_repair REPAIRED=$(ROUTE_DIR)/5_repair.odb \

@@ -23,13 +23,47 @@ add_undriven_scenes $stage
 set misses [extracted_timing ${stage}_before]
 puts "post-route: $misses failing items on the extracted design"
 
+# Hold trim on extracted wires
+# The trim of the global-route stage, again on the routed design, with the
+# touched nets routed again. Cells are only made narrower or taken out, so
+# nothing else moves.
+if {$::setting(post_route_trim_margin) ne ""} {
+    source $flow_dir/hold_trim.tcl
+    global_route -start_incremental
+    lassign [trim_tlp_hold $::setting(post_route_trim_margin)] registers trimmed removed
+    puts "post-route: hold trim on $registers TLP registers, $trimmed cells made faster, $removed delay cells removed"
+    set block [ord::get_db_block]
+    foreach name [dict keys $::trimmed_nets] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    check_placement -verbose
+    if {$trimmed + $removed > 0} {
+        detailed_route -output_drc $out/${stage}_trim_drc.rpt -droute_end_iter 64 -verbose 1
+        set violations [detailed_route_num_drvs]
+        puts "post-route: $violations violations after routing the trimmed nets"
+        if {$violations > 0} {
+            fail "$violations routing violations after the hold trim, in $out/${stage}_trim_drc.rpt"
+        }
+        set misses [extracted_timing ${stage}_trimmed]
+        puts "post-route: $misses failing items after the hold trim"
+    }
+}
+
 # Repair
 # Resized and new cells are legalized, their nets routed again and the result
 # extracted, in rounds. As in the finish stage, the database is written
 # before the last extraction.
 if {$misses == 0} {
-    file copy -force $::env(ROUTED) $out/$stage.odb
-    file mtime $out/$stage.odb [clock seconds]
+    if {$::setting(post_route_trim_margin) ne ""} {
+        write_db $out/$stage.odb
+    } else {
+        file copy -force $::env(ROUTED) $out/$stage.odb
+        file mtime $out/$stage.odb [clock seconds]
+    }
     exit 0
 }
 source $::env(POST_ROUTE_REPAIR)

@@ -73,6 +73,14 @@ foreach {inst cut} $crossings {
 close $report
 puts [format "route: M6 over the tracker rows at most %.1f%% used" $busiest]
 
+# Undriven ports
+# With a hold trim set, the hand-off views' condition is timed here too, as
+# the trim must keep hold there.
+if {$::setting(hold_trim_margin) ne ""} {
+    source $flow_dir/extracted.tcl
+    add_undriven_scenes 5_route
+}
+
 # Repair on global routes
 estimate_parasitics -global_routing
 foreach scene $scenes {
@@ -89,6 +97,13 @@ set delay_cells [get_lib_cells HB*_ASAP7_75t_L]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 10
 set_dont_use $delay_cells
+
+# Hold trim on the TLP inputs
+if {$::setting(hold_trim_margin) ne ""} {
+    source $flow_dir/hold_trim.tcl
+    lassign [trim_tlp_hold $::setting(hold_trim_margin)] registers trimmed removed
+    puts "route: hold trim on $registers TLP registers, $trimmed cells made faster, $removed delay cells removed"
+}
 
 # Timing repair leaves weak rebuffers on long nets, and detailed routes run
 # longer than the global estimate, so slew and load are repaired again with

@@ -252,6 +252,13 @@ foreach net [$block getNets] {
     }
 }
 $scan_enable setDoNotTouch 1
+if {$::setting(scan_enable_buffers_fixed)} {
+    foreach inst [$block getInsts] {
+        if {[string match scan_en_l* [$inst getName]]} {
+            $inst setDoNotTouch 1
+        }
+    }
+}
 puts "scan: scan_en drives $buffers buffers over $level levels"
 
 

@@ -6,6 +6,10 @@
 # Port registers of the TLP bus moved onto their pins
 set ::setting(port_registers_at_pins) 0
 
+# Scan stitching
+# The scan_en tree's buffers kept at the sizes it was built with
+set ::setting(scan_enable_buffers_fixed) 0
+
 # Placement repair
 # TLP port buffers moved onto their pins
 set ::setting(port_buffers_at_pins) 0
@@ -17,3 +21,13 @@ set ::setting(port_buffers_at_pins) 0
 set ::setting(port_register_clock_lead) ""
 set ::setting(cts_setup_margin) 20
 set ::setting(cts_hold_margin) 15
+
+# Global route
+# Delay cells before the TLP port registers made smaller while hold at every
+# functional corner stays above this margin, in ps; empty leaves them
+set ::setting(hold_trim_margin) ""
+
+# Post-route repair
+# The same trim on the routed, extracted design, as an ECO round; empty
+# leaves it out
+set ::setting(post_route_trim_margin) ""

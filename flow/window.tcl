@@ -18,10 +18,7 @@ source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 add_undriven_scenes window
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
-    set_via_resistance
-    foreach scene $scenes {
-        read_spef -scene $scene $::env(SPEF)
-    }
+    read_spef $::env(SPEF)
 } else {
     estimate_parasitics -placement
 }
@@ -93,6 +90,19 @@ foreach row [lsort -real -index 0 $rows] {
     set worst_hold [expr {min($worst_hold, $hold_slow, $hold_fast)}]
 }
 close $report
+# Paths of the narrowest windows
+set paths [open $out/window_paths.txt w]
+foreach row [lrange [lsort -real -index 0 $rows] 0 2] {
+    set port [get_ports [lindex $row 1]]
+    set range [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+    foreach {side scene} {max slow min slow_undriven min fast_undriven} {
+        with_output_to_variable text [list report_checks $range $port -path_delay $side -scene $scene \
+            -digits 1 -fields {cap slew}]
+        puts $paths $text
+    }
+}
+close $paths
+
 set windows [lmap row $rows {lindex $row 0}]
 puts [format "window: %d ports, narrowest window %.1f ps, worst setup %.1f ps, worst undriven hold %.1f ps" \
     [llength $rows] [tcl::mathfunc::min {*}$windows] $worst_setup $worst_hold]
