@@ -86,7 +86,8 @@ G12_HANDOFF_VARS = HANDOFF_FROM=$(G12_ROUTE_DIR) HANDOFF_DIR=$(G12_DIR)/handoff
 	$(G12_LAYOUT) slvt-check slvt-check-negative SLVT_DEF=$(G12_DEF)
 	python3 checks/floorplan_check.py --routed --def $(G12_DEF) --chains $(G12_CHAINS)
 	$(G12_LAYOUT) floorplan-check floorplan-check-negative
-	$(G12_LAYOUT) macro-check macro-check-negative MACRO_DEF=$(G12_DEF) MACRO_BASE=$(BUILD)/route/beamish_tph.def
+	$(MAKE) --no-print-directory macro-check macro-check-negative MACRO_DEF=$(G12_DEF) MACRO_BASE=$(ECO_DIR)/beamish_tph.def \
+		FLOW_HOME=$(abspath $(KIT_HOME))
 	$(G12_LAYOUT) spare-check spare-check-negative SPARE_DEF=$(G12_DEF) SPARE_CHAINS=$(G12_CHAINS) SPARE_WORK=$(G12_DIR)/spare_check
 	$(MAKE) --no-print-directory 1g2-handoff-check 1g2-handoff-check-negative
 

@@ -305,7 +305,7 @@ repair_timing -setup -setup_margin $::setting(cts_setup_margin)
 # untimed scan_en tree, whose edges they then blunt.
 set delay_cells [get_lib_cells HB*_ASAP7_75t_L]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin $::setting(cts_hold_margin)
+repair_timing -hold -hold_margin $::setting(cts_hold_margin) {*}$::setting(hold_repair_options)
 set_dont_use $delay_cells
 
 detailed_placement

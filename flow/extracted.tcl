@@ -23,8 +23,9 @@ proc set_via_resistance {} {
 # Extract, time and count
 # Every scene is reported with setup, hold and the limits of slew, load and
 # fanout. The count of failing items is returned, and a summary and the
-# worst paths are written under the given name.
-proc extracted_timing {name} {
+# worst paths are written under the given name. Hold under hold_floor counts
+# as failing.
+proc extracted_timing {name {hold_floor 0}} {
     global out platform_dir scenes
     set_via_resistance
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -40,7 +41,7 @@ proc extracted_timing {name} {
                 $worst [total_negative_slack -$side -scene $scene]]
             puts "$name: $line"
             puts $report $line
-            if {$worst < 0} {
+            if {$worst < ($side eq "min" ? $hold_floor : 0)} {
                 incr misses
             }
         }

@@ -17,10 +17,23 @@ set_wire_rc -clock -layer M5
 # Undriven ports, as in the hand-off views
 add_undriven_scenes $stage
 
+# Limits kept in hand
+# Sign-off's extraction reads some slews and hold slacks a few percent or
+# picoseconds worse than this session's, so a part may repair here to a
+# tighter slew limit and count hold under a floor as failing.
+if {$::setting(post_route_max_slew) ne ""} {
+    foreach mode {func shift func_undriven} {
+        set_mode $mode
+        set_max_transition $::setting(post_route_max_slew) [current_design]
+    }
+    set_mode func
+}
+set hold_floor $::setting(post_route_hold_floor)
+
 # Check
 # Global-route estimates miss what the router did to long nets, so the routed
 # design is extracted and judged before anything else is done to it.
-set misses [extracted_timing ${stage}_before]
+set misses [extracted_timing ${stage}_before $hold_floor]
 puts "post-route: $misses failing items on the extracted design"
 
 # Hold trim on extracted wires
@@ -48,7 +61,7 @@ if {$::setting(post_route_trim_margin) ne ""} {
         if {$violations > 0} {
             fail "$violations routing violations after the hold trim, in $out/${stage}_trim_drc.rpt"
         }
-        set misses [extracted_timing ${stage}_trimmed]
+        set misses [extracted_timing ${stage}_trimmed $hold_floor]
         puts "post-route: $misses failing items after the hold trim"
     }
 }
@@ -68,7 +81,7 @@ if {$misses == 0} {
 }
 source $::env(POST_ROUTE_REPAIR)
 write_db $out/$stage.odb
-set misses [extracted_timing ${stage}_after]
+set misses [extracted_timing ${stage}_after $hold_floor]
 puts "post-route: $misses failing items after repair"
 if {$misses > 0} {
     file rename -force $out/$stage.odb $out/${stage}_failed.odb

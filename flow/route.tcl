@@ -95,7 +95,7 @@ repair_timing -setup -setup_margin 10
 # clock tree stage
 set delay_cells [get_lib_cells HB*_ASAP7_75t_L]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 10 {*}$::setting(hold_repair_options)
 set_dont_use $delay_cells
 
 # Hold trim on the TLP inputs

@@ -254,7 +254,7 @@ foreach net [$block getNets] {
 $scan_enable setDoNotTouch 1
 if {$::setting(scan_enable_buffers_fixed)} {
     foreach inst [$block getInsts] {
-        if {[string match scan_en_l* [$inst getName]]} {
+        if {[string match scan_en_* [$inst getName]]} {
             $inst setDoNotTouch 1
         }
     }

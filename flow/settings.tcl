@@ -7,7 +7,7 @@
 set ::setting(port_registers_at_pins) 0
 
 # Scan stitching
-# The scan_en tree's buffers kept at the sizes it was built with
+# The scan_en tree's buffers, its root too, kept at the sizes it was built with
 set ::setting(scan_enable_buffers_fixed) 0
 
 # Placement repair
@@ -21,6 +21,8 @@ set ::setting(port_buffers_at_pins) 0
 set ::setting(port_register_clock_lead) ""
 set ::setting(cts_setup_margin) 20
 set ::setting(cts_hold_margin) 15
+# Further options of hold repair, after the tree and at global route
+set ::setting(hold_repair_options) {}
 
 # Global route
 # Delay cells before the TLP port registers made smaller while hold at every
@@ -31,3 +33,8 @@ set ::setting(hold_trim_margin) ""
 # The same trim on the routed, extracted design, as an ECO round; empty
 # leaves it out
 set ::setting(post_route_trim_margin) ""
+# Slew limit in ps that post-route repair works to, in place of the
+# constraints'; empty keeps theirs
+set ::setting(post_route_max_slew) ""
+# Hold slack in ps under which post-route repair counts a scene as failing
+set ::setting(post_route_hold_floor) 0

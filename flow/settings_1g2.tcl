@@ -38,5 +38,21 @@ set ::setting(post_route_trim_margin) 8
 
 # Setup repair after hold repair, with the delay cells free, made 95 of the
 # untimed scan_en buffers HB1xp67 (r19), whose edges then broke the slew
-# limit at sign-off (0.66 ns against 0.32 at SS).
+# limit at sign-off (0.66 ns against 0.32 at SS). With those fixed, the
+# tree's root, which drives two buffers 100 um apart, was made HB1xp67 too
+# (0.73 ns), so the root is fixed as well.
 set ::setting(scan_enable_buffers_fixed) 1
+
+# Sign-off of trial 13 read 7 pins at 328.7 ps against the 320 ps limit and
+# a hold of -0.004 ps at FF into a steering bank, where this flow's
+# extraction read both as met (hold +2.3 ps). Post-route repair works to a
+# 300 ps slew limit and to 4 ps of hold.
+set ::setting(post_route_max_slew) 300
+set ::setting(post_route_hold_floor) 4
+
+# The 7 pins over the slew limit lie on one net that scan_mode holds
+# constant (net7452, 40 to 75 um), driven by a buffer that repair had made
+# HB1xp67: with the delay cells free for hold repair, its setup pass sizes
+# untimed buffers down to them. Timing with scan_mode free exposed false
+# setup paths of -3.9 ns (trial 15), so hold repair sizes nothing down.
+set ::setting(hold_repair_options) {-skip_size_down}
