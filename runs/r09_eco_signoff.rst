@@ -71,7 +71,7 @@ SLVT share                              0.7%                0.7%
 
 The ECO's setup slack fell by 2.7 ps, well inside the base's margin. Repair
 found no setup or hold violation, but padded 2,158 endpoints that met hold
-by less than its 10 ps margin, with 787 hold buffers, and resized 13 cells
-(``RSZ-0032``, ``RSZ-0132``). Those 800 cells and the 1,709 of the
-replacements are the 2,509 changed cells. The summaries of the runs are in
+by less than its 10 ps margin, with 787 hold buffers, and resized 13
+cells. Those 800 cells and the 1,709 of the replacements are the 2,509
+changed cells. The summaries of the runs are in
 ``excerpts/r09_first_eco_run.txt`` and ``excerpts/r09_signoff_eco.txt``.
