@@ -443,3 +443,35 @@ Note that release 1.1 ignored writes to ``CTRL`` bits 31:2 and read them as
 zero. Software written for release 1.1 that writes a nonzero upper word to
 ``CTRL`` turns stashing off on revision 1.2, so it must write those bits as
 zero.
+
+1.2 GHz part
+------------
+
+The 1.2 GHz part, ``beamish_tph_1g2``, has exactly revision 1.2's ports,
+parameters and registers, ``CTRL.stash_disable`` and its compatibility note
+included, and every rule on this page holds for it. ``ID`` reads
+0x5450_4801 on both parts, so software cannot tell them apart from it. Only
+the core clock and the port timing differ.
+
+================================== ============ ============
+Item                               1.0 GHz part 1.2 GHz part
+================================== ============ ============
+``clk_core`` period                1000 ps      833 ps
+``clk_apb`` period                 10000 ps     10000 ps
+``tlp_*`` input and output delay   650 ps       541.5 ps
+``mesh_*`` input and output delay  420 ps       349.9 ps
+``apb_*`` input and output delay   4500 ps      4500 ps
+``scan_*`` delay in scan shift     4000 ps      4000 ps
+``clk_core`` setup uncertainty     30 ps        30 ps
+``clk_core`` hold uncertainty      8 ps         8 ps
+================================== ============ ============
+
+The ``tlp_*`` and ``mesh_*`` delays are 65% and 42% of the core period on
+both parts. All delays count from the mean clock arrival at the block's
+registers, with a ``BUFx2_ASAP7_75t_R`` driver and a 4 fF load on each port.
+Scan shift runs both clocks at 100 MHz on both parts.
+
+Rules counted in ``clk_core`` cycles keep their counts, so they are shorter
+in time. For example, the mesh stop's drop after ``mesh_link_up`` falls
+must be complete within 26 cycles, which is 21.7 ns. The minimum reset
+length stays 40 ns, because the four ``clk_apb`` cycles govern.

@@ -9,7 +9,8 @@ CHI-style write, with stash attributes where the table asks for them. Writes
 become visible in posted order. The die carries eight copies, one for each x16
 root port, so the block is hardened once as a single flat level named
 ``beamish_tph`` in ASAP7 at 1.0 GHz. It holds about 48,000 cells and 14 SRAM
-macros.
+macros. A second part, ``beamish_tph_1g2``, runs revision 1.2's function
+at 1.2 GHz in the same outline (section "Speed grade at 1.2 GHz").
 
 The ports, the registers and the outcome wherever two requests meet on one
 address or resource are defined in *Beamish-TPH interface*. We keep the
@@ -858,6 +859,191 @@ under the new capacitance. We close the base with margin for 10% more wire
 capacitance, and leave room in the hazard compare, which is mostly XNOR, for
 larger cells. No SLVT sequential cell is used in the base, so the withdrawn
 latches do not touch it.
+
+Speed grade at 1.2 GHz
+----------------------
+
+``beamish_tph_1g2`` is a faster part for the same slot beside each root
+port. It has revision 1.2's function and register map and runs ``clk_core``
+at 1.2 GHz (0.833 ns) on the updated kit, in the 1.0 GHz part's outline with
+its pins in the same places and order, so its abstract is release 1.1's.
+Everything from synthesis on is new. Revision 1.2's patched RTL is
+synthesized at 0.833 ns against the updated kit's libraries, then placed,
+clocked and routed with the macros where they stand in release 1.1. The kit
+update is already in the libraries, so no ECO step follows, and
+``CTRL.stash_disable`` is an ordinary register of the netlist rather than a
+fix on spare cells. Sign-off compares the outline, the pins, their order and
+the ports with release 1.1's routed layout, and holds the part to the limits
+above except where this section gives others.
+
+At one 64-byte line a cycle the part carries 76.8 GB/s for its root port,
+against 64 GB/s at 1.0 GHz.
+
+Clocks
+~~~~~~
+
+============= ===================== ============ ================= ================
+Clock         Period in ``func``    In ``shift`` Setup uncertainty Hold uncertainty
+============= ===================== ============ ================= ================
+``clk_core``  0.833 ns              10 ns        30 ps             8 ps
+``clk_apb``   10 ns, asynchronous   10 ns        300 ps            8 ps
+============= ===================== ============ ================= ================
+
+The crossings between the clocks, the reset inputs and the scan ports in
+``func`` are bounded by one core period, 833 ps, where the 1.0 GHz part has
+1.0 ns. Note that revision 1.2's change left the crossing into
+``CTRL.default_target`` at +52.4 ps against 1 ns on release 1.1's layout.
+That logic is synthesized afresh here, and its paths must meet the shorter
+bound.
+
+Cycles and nanoseconds
+~~~~~~~~~~~~~~~~~~~~~~
+
+The request latency of at most 9 cycles and the sustained rate of 99.9% of
+one line a cycle are counted in cycles, so they stay as they are. No pipeline
+stage may be added on the request path. The nominal path of 7 cycles leaves
+exactly the room for one extra line and one beat accepted before
+``tlp_ready`` falls, so one more stage would bring the worst line to 10
+cycles.
+
+What the fabric sees does change. The unit still tolerates a round trip of
+104 cycles at depth 120 (*D* - 16), but those cycles are now 0.833 ns long,
+so the round trip that the mesh must meet at full rate falls from 104 ns to
+86.7 ns. Every other rule that *Beamish-TPH interface* counts in ``clk_core``
+cycles shrinks in the same way, such as the 26 cycles that the mesh stop has
+for its drop when the link falls (21.7 ns).
+
+Budgets at 1.2 GHz
+~~~~~~~~~~~~~~~~~~
+
+The port budgets stay at the same share of the period as in the 1.0 GHz
+part, because the root port's controller and the mesh stop close at the same
+clock as the unit. The ``tlp_*`` ports get an input and output delay of
+65% of the period (541.5 ps), and the ``mesh_*`` ports 42% (349.9 ps). The
+APB delays stay at 4.5 ns and the scan ports in ``shift`` at 4.0 ns, and
+drivers, loads and derates are those of the 1.0 GHz part. The internal
+budgets follow from the same derivation as before, with the 0.833 ns period.
+
+============================================== ===================== ============ ==========
+Path                                           Derivation at 1.2 GHz 1.0 GHz      1.2 GHz
+============================================== ===================== ============ ==========
+``tlp_*`` inputs to the first flop             833 - 541.5 - 30      320 ps       261.5 ps
+``tlp_ready`` flop to pin                      833 - 541.5 - 30      320 ps       261.5 ps
+``mesh_*`` to or from the first or last flop   833 - 349.9 - 30      550 ps       453 ps
+``apb_*``                                      10000 - 4500 - 300    5200 ps      5200 ps
+Tracker or table macro read to a flop          833 - 30 - 240        730 ps       563 ps
+Hazard key broadcast and reduction, register   833 - 30 - 30         about 940 ps about 775 ps
+to register
+============================================== ===================== ============ ==========
+
+The hazard path starts at the key register and ends at the hold flops of
+stage 5, after the broadcast to every entry's compare and the reduction of
+the matches. Its budget is the period less the uncertainty and the setup
+time of the capturing scan flop, which is about 30 ps at SS, so it covers
+the launching flop's clock to output, the wires and the gates. The macro
+crossing and the hazard path each lose 167 ps, nearly a quarter of the
+macro crossing's budget, and they are the paths that the SLVT cells are
+meant for.
+
+West-edge window
+~~~~~~~~~~~~~~~~
+
+For one input path at one corner, setup slack and hold slack share one
+window, as run r15 describes. Setup is judged with the specification's
+``BUFx2_ASAP7_75t_R`` driver on the port, and the hand-off views judge hold
+with the ports undriven. Of the window's terms only the period less the
+maximum input delay depends on the clock. It is 350 ps at 1.0 GHz and
+291.5 ps at 0.833 ns, so at 1.2 GHz the window is 58.5 ps narrower.
+
+On release 1.1's ECO layout the worst input, ``tlp_hdr[5]`` into
+``u_in_buffer.length[5]``, had +51.0 ps of setup and +5.6 ps of undriven
+hold at SS, a window of 56.6 ps. That layout would miss by about 2 ps at
+0.833 ns whatever its hold repair did, so the new layout must widen the
+window.
+
+- The input registers and the ``tlp_ready`` register stand beside their
+  pins on short port nets. The driver's delay counts against setup but not
+  against undriven hold, and in release 1.1 it was 35 to 45 ps at SS into
+  port nets of 13 to 15 fF.
+- Those registers get less clock insertion delay. With 5% early and late
+  derate, a tenth of their insertion delay is lost from the window, about
+  30 ps on an insertion near 300 ps.
+- Hold padding is placed where its own delay differs least between early
+  and late timing.
+
+We assume no minimum launch time for the root port, so the minimum input
+delay stays 0. Row G1 of *Beamish-TPH design review* names the runs that
+show whether these steps are enough.
+
+Vt plan, power and floorplan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Flops, clock gates and clock buffers are RVT, and logic is LVT. SLVT goes
+only to cones that LVT cannot close, and makes up at most 28% of cells,
+which the project's SLVT count checks at placement and on the routed layout.
+No SLVT sequential cell is used, and the kit update has withdrawn the SLVT
+latches and clock gates anyway.
+
+Power rises with the clock and with the leakage of the SLVT cells. The
+macros' Liberty clock energy alone gives about 6.5 mW per 128x64 register
+file (about 9 mA at 0.7 V) and 3.2 mW per 256x32 SRAM at 1.2 GHz, 77 mW for
+all 14 against 65 mW at 1.0 GHz. The 1.0 GHz grid is kept. It showed a
+static drop of 0.41% at 88 mW, and since the drop grows in proportion to the
+current it stays within 2% unless the power grows nearly fivefold. The
+part's power and static drop are those of its sign-off run.
+
+The macros keep their placement, and the spare cells follow release 1.1's
+plan, 50 clusters of 24 cells on the 20 um grid with the same checks. No
+spare is used, since revision 1.2's register is in the RTL.
+
+Resets at 1.2 GHz
+~~~~~~~~~~~~~~~~~
+
+The synchronizers are counted in flops of their own clock.
+``tph_reset_sync`` has three: the port flops take their reset from the
+second and the rest of the logic from the third. ``tph_sync`` has two, and
+carries the core reset to the APB side as well as the request and the
+acknowledgment of the handshake, which thus take 1.7 ns into ``clk_core``
+and 20 ns into ``clk_apb``. The table gives the longest times from the fall
+of the reset pin, and for the last two rows from its rise.
+
+====================================== =================== ======= =======
+Event                                  Cycles              1.0 GHz 1.2 GHz
+====================================== =================== ======= =======
+Core port flops cleared                3 ``clk_core``      3.0 ns  2.5 ns
+Rest of the core logic cleared         4 ``clk_core``      4.0 ns  3.3 ns
+APB port flops cleared                 3 ``clk_apb``       30 ns   30 ns
+Rest of the APB logic cleared          4 ``clk_apb``       40 ns   40 ns
+Core reset seen by the APB side        3 ``clk_core``,     23 ns   22.5 ns
+                                       then 2 ``clk_apb``
+``tlp_ready`` high after the release   6 ``clk_core``      6.0 ns  5.0 ns
+``mesh_link_up`` high after the        19 ``clk_core``     19 ns   15.8 ns
+release
+====================================== =================== ======= =======
+
+The minimum reset length is eight ``clk_core`` cycles (6.7 ns at 1.2 GHz) or
+four ``clk_apb`` cycles (40 ns), whichever is longer, so it stays 40 ns. With
+the shortest reset, ``mesh_link_up`` is low for at least 64 ``clk_core``
+cycles (53.3 ns), against 56 cycles at 1.0 GHz.
+
+Testbench clocks
+~~~~~~~~~~~~~~~~
+
+The part's bench runs use a 0.834 ns core clock (half periods of 417 ps) and
+a 10.008 ns APB clock, 12 core periods. Both are within 0.2% of the
+constraints, and the bench and ``eco/rev1_2.patch`` are unchanged, with the
+periods given as run arguments in ``eco/design_1g2.json``.
+
+The bench resolves time to 1 ps, and its ``core_reset`` run places the
+``clk_apb`` edge at chosen fractions of the core period and checks the place
+two ``clk_apb`` cycles later. That holds only while the APB period is a whole
+number of core periods. At 0.833 ns and 10 ns it is not, and the run fails::
+
+    clk_apb edge 0.108 ns after clk_core, wanted 0.125
+
+Latency and rate are judged in cycles, so the slightly slower bench clock
+changes neither. The runs on the RTL and on the netlists carry no delays, so
+timing is left to sign-off's analysis at 0.833 ns.
 
 Verification
 ------------
