@@ -271,3 +271,68 @@ and checks are named as that testbench prints them.
      - Random ``CTRL`` words clear bit 2 except in the cases that test it,
        and the rule for a write lost to a reset covers bit 2.
      - All twelve runs on 1.2; run ``shapes``, check ``upper_word_compat``
+
+1.2 GHz part
+------------
+
+The 1.2 GHz part, ``beamish_tph_1g2``, takes revision 1.2's function to a
+new layout at 0.833 ns (*Beamish-TPH specification*, section "Speed grade at
+1.2 GHz"). Rows G1 to G4 are the risks found in its plan, each with the run
+that answers it. A run that has not been made yet is marked open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 32 23
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Setup at the west-edge inputs (with the ``BUFx2_ASAP7_75t_R``
+       driver) and the views' undriven hold share a window that is 58.5 ps
+       narrower at 0.833 ns. Release 1.1's worst input, ``tlp_hdr[5]`` into
+       ``u_in_buffer.length[5]``, had a window of 56.6 ps at SS, so the same
+       layout would miss by about 2 ps.
+     - High
+     - Input and ``tlp_ready`` registers beside their pins on short port
+       nets, less clock insertion delay at them, and hold padding where its
+       early and late delay differ least. No minimum launch time is assumed
+       for the root port.
+     - Run r19 (``runs/r19_1g2_first_trial.rst``). The first placed and
+       clock-tree trial read a window of 3.9 ps at SS and 129.9 ps at FF on
+       its worst input, and ``tlp_ready`` 132.6 and 191.8 ps. The routed
+       part reads 85.8 ps or more at SS. Sign-off's setup and the views'
+       undriven hold of the routed part are in the README's targets table
+   * - G2
+     - The locked testbench fails ``core_reset`` at a 0.833 ns bench clock,
+       because the run places the ``clk_apb`` edge at fractions of the core
+       period, which holds only while the APB period is a whole number of
+       core periods.
+     - High
+     - The part's runs use 0.834 ns and 10.008 ns (12 core periods), within
+       0.2% of the constraints. The bench and ``eco/rev1_2.patch`` are
+       unchanged.
+     - Run r19: sign-off's ``bench`` (16 of 16 items) and ``gatesim``
+       (24 of 24) of ``beamish_tph_1g2`` at 0.834 and 10.008 ns
+   * - G3
+     - The part's flow changes make files and flow scripts that the
+       released layouts share, so the release must show that those layouts
+       come out unchanged. A GDS file carries the time it was written, so it
+       never compares byte for byte.
+     - Low
+     - ``cmp`` on the DEF and the routed netlist, and the GDS compared layer
+       by layer with ``checks/mask_diff.py``.
+     - In part. ``make rebuilt-same`` against run r18's build found the
+       DEF and netlist equal and 0 of 46 GDS layers changed for all three,
+       after each change to the shared flow in run r19. The release's own
+       run record is still to come
+   * - G4
+     - A fourth configuration lengthens CI and ``make signoff``.
+     - Low
+     - CI adds only ``--only lock,design,bench`` of ``beamish_tph_1g2``,
+       because revision 1.2's mutants and coverage, on the same RTL and
+       bench, already run there.
+     - Open. The measured CI time, and the release run's time in its
+       record

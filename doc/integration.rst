@@ -327,3 +327,106 @@ Into ``stash_disable``, hold at FF                   none     +70.7
 ==================================================== ======== ========
 
 The first row is the worst setup path of the SS view in both releases.
+
+1.2 GHz part
+------------
+
+The 1.2 GHz part, ``beamish_tph_1g2``, drops into the same slot beside each
+root port. It has revision 1.2's function and registers and runs
+``clk_core`` at 1.2 GHz. Its layout is its own from synthesis on, built on
+the updated kit in the outline of releases 1.1 and 1.2. The chip keeps its
+floorplan, and changes the clock, the timing around the block and the power
+that it budgets for the block.
+
+What changes for the chip
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=========================================== ==================== ====================
+Item                                        1.0 GHz part         1.2 GHz part
+=========================================== ==================== ====================
+``clk_core``                                1.0 GHz              1.2 GHz (0.833 ns)
+``tlp_*`` input and output delay            650 ps               541.5 ps
+``mesh_*`` input and output delay           420 ps               349.9 ps
+Fabric round trip tolerated at full rate    104 cycles, 104 ns   104 cycles, 86.7 ns
+Line rate at one line a cycle               64 GB/s              76.8 GB/s
+Mesh stop's drop after ``mesh_link_up``     26 cycles, 26 ns     26 cycles, 21.7 ns
+falls
+=========================================== ==================== ====================
+
+The port delays are 65% and 42% of the core period on both parts, because
+the root port's controller and the mesh stop run on the same clock as the
+block and their own timing scales with it. They count from the mean clock
+arrival at the block's registers, with the same drivers and loads as before.
+The request latency (9 cycles) and the sustained rate are counted in cycles
+and stay, so the mesh must return the last response of a line within
+86.7 ns for the block to keep one line a cycle.
+
+Power rises with the clock and with the SLVT cells that the faster part
+needs. The macros' Liberty clock energy alone rises to about 6.5 mW per
+128x64 register file and 3.2 mW per 256x32 SRAM. The part's power and
+static IR drop are given in the README's targets table, from its sign-off
+run. The grid, its M9 pins and the 2% per rail that the chip must leave the
+block are those of the 1.0 GHz part.
+
+The clock trees are the part's own. Its clock check (``make
+1g2-own-checks``, run r19, on the routed layout with extracted wires) gives
+these insertion delays from the clock pins to the registers:
+
+============ ====== =========================== =======
+Clock        Corner Insertion, first to last    Skew
+============ ====== =========================== =======
+``clk_core`` SS     302 to 346 ps, mean 320 ps  44 ps
+``clk_core`` TT     217 to 248 ps, mean 228 ps  31 ps
+``clk_core`` FF     168 to 194 ps, mean 176 ps  25 ps
+``clk_apb``  SS     144 to 146 ps, mean 145 ps  2 ps
+``clk_apb``  TT     103 to 106 ps, mean 104 ps  2 ps
+``clk_apb``  FF     80 to 83 ps, mean 82 ps     3 ps
+============ ====== =========================== =======
+
+The TLP port registers hang on buffers of their own, tapped from the tree
+so that they are clocked near the mean arrival (within 18 ps before and
+11 ps after it at SS).
+
+Views
+~~~~~
+
+The views are the same set as revision 1.2's, built by the same steps from
+the part's own routed database, and the chip must not mix them with the
+1.0 GHz part's. The Liberty models, netlist, parasitics, constraints and
+spare-cell map are its own, and so are the clock-to-output figures and the
+hold slack in the views' condition (one corner, ports undriven). In run r19
+the views gave a fastest ``clk_core`` clock-to-output of 384.7, 273.5 and
+209.4 ps at SS, TT and FF, and, timed with the ports undriven:
+
+====== ============ ===========
+Corner Setup worst  Hold worst
+====== ============ ===========
+SS     +19.8 ps     +24.9 ps
+TT     +96.6 ps     +15.9 ps
+FF     +137.6 ps    +5.6 ps
+====== ============ ===========
+
+The views time each corner alone with 5% OCV and no driver at the ports, so
+their setup figure at SS is above sign-off's, which keeps the specification's
+driver on the inputs. No spare cell is used, since ``CTRL.stash_disable`` is
+an ordinary register of its netlist, and the spare clusters follow the plan
+of release 1.1.
+
+What stays
+~~~~~~~~~~
+
+- The outline (205.20 by 120.69 um), the pins, their edges, layers and
+  order, and the M9 supply straps, so the LEF is release 1.1's. Sign-off
+  compares the outline, pins, pin order and ports with release 1.1's layout.
+- The function and the register map of revision 1.2, ``CTRL.stash_disable``
+  and its compatibility note included, and the ``ID`` value.
+- The APB clock and port delays, the reset rules (at least 40 ns at the
+  nominal clocks, either order) and the rules on the root port and the mesh
+  stop above.
+- The scan ports: 16 chains on ``scan_in`` and ``scan_out``, ``scan_en`` and
+  ``scan_mode`` tied low in functional use, and shift at 100 MHz with
+  4.0 ns port delays. The chains are stitched from the part's own placement,
+  so their order and lengths are its own, and test patterns must come from
+  its netlist.
+- The updated kit, which the chip uses for its own extraction and timing
+  around the block.

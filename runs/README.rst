@@ -38,6 +38,8 @@ r17    087f1b3  revision 1.2 in metal,    +51.3 (4) 0        +13.3 (4) 0        
                 working tree ``--record``
 r18    1b8cc41  clean ``make signoff``,   +51.3 (4) 0        +13.3 (4) 0        0        9,352 (4)   ``r18_release.rst``
                 release 1.2, all three
+r19    d4e6a39  1.2 GHz part, 16 layouts, +12.0 (5) 0        +7.9 (5)  0        0        9,142 (5)   ``r19_1g2_first_trial.rst``
+                working tree ``--record``
 ====== ======== ========================= ========= ======== ========= ======== ======== =========== =====================================
 
 (1) OpenSTA on the unbuffered netlist; the synthesis estimate read 0 ps.
@@ -46,3 +48,5 @@ r18    1b8cc41  clean ``make signoff``,   +51.3 (4) 0        +13.3 (4) 0        
     +9.8 ps and 9,189 um2 in r13 and r14, and +65.3 ps, +13.7 ps and
     9,213 um2 in r15 and r16.
 (4) Revision 1.2's (``beamish_tph-meco``); base and ECO as in r15 and r16.
+(5) The 1.2 GHz part's (``beamish_tph_1g2``), at 0.833 ns; the other
+    three as in r17 and r18.

@@ -46,3 +46,20 @@ beamish_tph-meco,setup_slack_ns,0.051349
 beamish_tph-meco,synth_cells,49311
 beamish_tph-meco,timed_endpoints,59737
 beamish_tph-meco,wire_length_um,497743
+beamish_tph_1g2,bench_line_rate_pct,99.98
+beamish_tph_1g2,bench_line_rate_stash_disabled_pct,100.02
+beamish_tph_1g2,bench_request_latency_cycles,9
+beamish_tph_1g2,bench_request_latency_stash_disabled_cycles,9
+beamish_tph_1g2,cell_area_um2,9142.23
+beamish_tph_1g2,core_area_um2,23376.4
+beamish_tph_1g2,die_area_um2,24765.6
+beamish_tph_1g2,excepted_endpoints,4718
+beamish_tph_1g2,exceptions,18
+beamish_tph_1g2,hold_slack_ns,0.007922
+beamish_tph_1g2,max_delays_ns,0.833
+beamish_tph_1g2,period_ns,0.833
+beamish_tph_1g2,power_mw,106.867
+beamish_tph_1g2,setup_slack_ns,0.012048
+beamish_tph_1g2,synth_cells,49868
+beamish_tph_1g2,timed_endpoints,59738
+beamish_tph_1g2,wire_length_um,502872

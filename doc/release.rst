@@ -1,0 +1,228 @@
+Releases
+========
+
+Beamish-TPH is hardened once, flat, in ASAP7 at 1.0 GHz. We closed the
+layout on the installed kit and then closed it again by an ECO on an updated
+kit, and the hand-off views come from the ECO. Release 1.1 added spare
+cells, and revision 1.2 used them for one new control bit, changed in metal
+only. Each release is a commit, and a clean clone of it beside the locked
+limits was signed off with ``make signoff`` and ``signoff run --release``.
+The records of the runs named here are in ``runs/``.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 9235d74. It holds the frozen RTL (commit decaf6f) and
+its testbench, the constraints of both modes, the base flow, the kit-update
+script and the ECO stage. ``make handoff`` builds the hand-off views from the
+ECO database: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC
+of each mode. *Beamish-TPH integration notes* (``doc/integration.rst``)
+describes them for the chip team.
+
+In run r12, a clean clone of that commit beside the locked limits ran ``make
+signoff`` and then ``signoff run --release`` for ``beamish_tph`` and for
+``beamish_tph-eco``. Each gave SIGNOFF PASS, with the release bars passed
+and no check left unrun. Runs r10 and r11 came before it
+(``runs/r12_release.rst``).
+
+============ ========== ==========
+Figure       Base       ECO
+============ ========== ==========
+Setup at SS  +53.9 ps   +51.2 ps
+Hold at FF   +12.1 ps   +14.8 ps
+Power        88.0 mW    88.5 mW
+Cell area    9,071 um2  9,168 um2
+============ ========== ==========
+
+The work the release rests on is closed: the specification
+(``doc/spec.rst``, ``doc/interface.rst``), the design review
+(``doc/design_review.rst``), the Murphi models (``make model``,
+``doc/models.rst``), the reference model and testbench (twelve runs), the
+whole RTL at full size, constraints for both modes, the flow from synthesis
+through scan insertion, clock tree, routing, post-route repair on extracted
+parasitics, fill and GDS, the kit update (``eco/kit_update.py``), the ECO on
+the routed base, the hand-off views (``make handoff``), the integration
+notes (``doc/integration.rst``) and the project's own checks. Both the base
+and the ECO give SIGNOFF PASS from a clean checkout.
+
+The tracker depth was planned at 128 and may be 96 to 128. The first
+synthesis gave 49,693 cells at 128 and 47,859 at 120, the depth nearest
+48,000, so the default is 120 and the round trip tolerated at full rate is
+104 cycles.
+
+The ECO's sign-off takes as its synthesized netlist the frozen RTL
+synthesized on the updated kit (``make eco-synth``), because the base's
+synthesized netlist holds withdrawn cells that the updated Liberty no longer
+describes. ``make eco-equiv`` proves the ECO's routed netlist equal to the
+base's synthesized netlist as well.
+
+Some checks of the sign-off command have nothing to judge in both variants.
+``antenna`` reports "the kit has no antenna rules". ``rebuilt`` reports "no
+[[rebuilt]] view is listed", because the hand-off views are built and never
+committed. ``levels`` reports "no macro is a hardened block with a gds and
+no netlist", since the block is one flat level. ``faults`` reports "no
+[[fault]] is listed for this run", because the project's bad inputs are own
+make targets, each run by ``make signoff``. On the base, ``frozen`` has
+nothing to judge either ("the configuration freezes nothing"), since the
+base is the start that the ECO is frozen against.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 605bdac (runs r13 to r16). It adds 50 clusters of
+spare cells to the base layout for metal-only fixes (*Beamish-TPH
+specification*, section "Spare cells"), with their own check on the base
+and the ECO. Registers are kept out of the macro channels, so every
+register has a spare within reach. A check makes sure the ECO keeps the
+macros where the base put them, and SDFHx1 is padded so that the router
+reaches the pins of any placement. The hand-off gains shift-mode Liberty
+views and the spare-cell map, hold at the ports is repaired for the views'
+condition (ports undriven), and the withdrawn cells are removed from the kit
+copy's LEFs. The outcome of an APB access whose answer meets the core reset
+is fixed. The function, RTL, outline, macros and pins are those of 1.0.
+
+In run r16 a clean clone of 605bdac beside the locked limits ran ``make
+signoff`` and then ``signoff run --release`` for ``beamish_tph`` and then
+for ``beamish_tph-eco``. Each gave SIGNOFF PASS, with the release bars
+passed and no check left unrun (``runs/r16_release.rst``).
+
+Run r13 (commit 01347b7) came before the port hold repair, and run r14
+repeated its figures from a clean clone. Run r15 (commit 0f5cd24) added the
+repair, and run r16 gave its figures again.
+
+=============== ========== ========== ========== ==========
+Figure          Base, r13  ECO, r13   Base, r15  ECO, r15
+=============== ========== ========== ========== ==========
+Setup at SS     +79.8 ps   +76.4 ps   +65.3 ps   +51.0 ps
+Hold at FF      +9.8 ps    +14.6 ps   +13.7 ps   +13.3 ps
+Cell area       9,189 um2  9,320 um2  9,213 um2  9,352 um2
+=============== ========== ========== ========== ==========
+
+Closed in release 1.1, each with the run that shows it:
+
+- Spare cells in the base and the ECO as the specification plans them (r13,
+  ``make spare-check`` and ``eco-spare-check``).
+- The ECO's macros checked against the base's (``make macro-check``).
+- Shift-mode views and the spare-cell map among the hand-off views, read
+  back by ``make handoff-check``.
+- The withdrawn cells removed from the kit copy's cell LEFs, and checked.
+- The routing stage made robust to the probe placement (``make
+  route-probe``, 0 violations) after the cause was found in SDFHx1's M2
+  obstruction.
+- The outcome of an APB access whose answer meets the core reset, decided in
+  the interface and tested. This catches the last surviving mutant over all
+  modules.
+- Hold at the ports in the hand-off views' condition (one corner, ports
+  undriven), repaired by the post-route stage and judged by the finish
+  stage. It took the ECO's views from -7.6 ps at SS, +2.9 ps at TT and
+  +6.3 ps at FF (r13) to +5.6, +7.2 and +10.4 ps (r15), at the setup cost
+  described under the open items.
+- The clock-tree check's via resistances, listed as missing in 1.0, were in
+  fact carried by the routed databases it reads. Setting them again changed
+  no figure.
+
+Release 1.2
+-----------
+
+Revision 1.2 (``beamish_tph-meco``) adds ``CTRL.stash_disable``, bit 2,
+which turns stashing off for the whole unit (*Beamish-TPH interface*,
+section "Revision 1.2", with a compatibility note for software that writes
+``CTRL``'s upper bits). It is made in metal on release 1.1's kit-update
+layout.
+
+``eco/rev1_2.patch`` holds the RTL, reference model and bench changes. Make
+applies it to a copy in ``build/rev1_2``, named by ``eco/design_1_2.json``,
+so ``rtl/``, ``tb/`` and ``design.json`` stay those of 1.1, and releases 1.0
+and 1.1 still build from their commits. The change list
+``eco/stash_disable.eco`` puts 27 spare cells of clusters 28 and 29 to work,
+each choice with its reason. ``make meco`` applies it with every other net
+held, so no cell is added, moved or resized, and only six masks change (V1,
+M2, V2, M3, V3 and M4, from ``make meco-masks``). The new flop is scanned in
+chain 5. ``make meco-handoff`` builds the views of 1.2, whose abstract
+equals 1.1's pin for pin.
+
+Revision 1.2's sign-off takes revision 1.2 synthesized on the updated kit
+as its synthesized netlist (``make rev1_2-synth``), and ``make meco-equiv``
+proves the routed netlist equal to it as well.
+
+Release 1.2 is commit 1b8cc41. Run r17 gave SIGNOFF PASS in the working
+checkout (``runs/r17_metal_eco.rst``). In run r18 a clean clone of 1b8cc41
+beside the locked limits ran ``make signoff`` (6,089 s), which gave SIGNOFF
+PASS for the base (``beamish_tph``), the kit-update ECO
+(``beamish_tph-eco``) and revision 1.2's metal change
+(``beamish_tph-meco``). Every own check passed, each bad input was caught,
+and ``record`` passed against runs r15 and r17. It then ran ``signoff run
+--release`` on each variant, one after the other, which gave SIGNOFF PASS
+on all three (``runs/r18_release.rst``).
+
+Closed in revision 1.2, besides its function, its metal change, its own
+checks and hand-off views, its sign-off in the working checkout (run r17)
+and its release from a clean clone (run r18):
+
+- A spare flop used by a metal fix is scanned, through a spare AOI22 as its
+  scan multiplexer (chain 5 in run r17), and the chain check follows it.
+- The picture of the spare clusters (``runs/spares.png``).
+- The repeated paragraph in the README's release section.
+
+Open items in detail
+--------------------
+
+The sign-off pending list, ``tb/pending``, is empty. The items below are
+open or weak.
+
+**Spare reach after revision 1.2.** Clusters 28 and 29 have no NOR2, AOI22
+or tie-high cell left, so the nearest unused one of those kinds lies up to
+30.6, 30.1 and 31.3 um from 37, 34 and 37 registers beside those clusters.
+That is beyond the plan's 25 um (``make meco-spare-check``, run r17). Every
+other kind, and every other register, stays within reach. A second fix
+there would take those cells from a neighbouring cluster, with longer
+wires.
+
+**Crossing paths of revision 1.2.** The change loads two weak gates on the
+crossing path into ``CTRL.default_target`` and adds gates to the read path
+of ``acknowledge_data[2]``. In the SS view their slack goes from +76.0 to
++52.4 ps and from +147.7 to +61.2 ps, within their 1 ns limit.
+
+**DRC windows.** The sign-off command's DRC deck samples 55 of the die's 273
+windows. Two extra draws on revision 1.2 (``--seed 1`` and ``--seed 2``,
+run r17) covered both clusters that it changed and passed, but the 40 um
+write-data wire from the APB registers was not checked along its whole
+length. The router's own check on the whole layout found nothing.
+
+**Surviving mutants.** Two of 20 mutants in control logic survive (runs r13
+to r17). They are tracker group compares stuck at 1
+(``rtl/tph_tracker.v:95`` and ``:101``) that open a group's clock gate in
+cycles where no entry of the group is written. Each entry keeps its own
+write enable, so no register changes and no port shows it, and the bench
+may not reach inside the design. The sign-off command's proof did not
+replace them. For the first it reports the networks not equivalent in its
+model, and for the second it reached its frame limit. The rates are 100%
+(30 of 30) and 90%, above the bars of 85% and 70%.
+
+**Setup cost of the port hold repair.** The port hold repair for the
+hand-off views costs setup on the west edge. The inputs that need it are
+the worst setup paths too, and at one corner an input path's setup and hold
+slack share one window, which neither an earlier clock at the input
+register nor another kind of delay cell widens. Run r15's worst setup is
++65.3 ps on the base and +51.0 ps on the ECO, against +79.8 and +76.4 ps in
+run r13 and +53.9 and +51.2 ps in release 1.0. Only less clock latency at the input
+registers would win it back, and that takes a rebuilt clock tree.
+
+**SRAM macro views.** Timing, power and IR drop through the SRAM macros
+rest on their typical-only views, so they are estimates. Power and IR drop
+take the macros from their typical-only Liberty (67 mW of the total), and
+the macros are timed with a 10% derate.
+
+**Exceptions on internal pins.** These are left out of the Liberty views, so
+arcs through them come out tighter.
+
+**Negative case of the post-route stage.** It is a slew limit on the
+``scan_en`` port that no layout meets, not a spoiled layout.
+
+**Spare reach at placement.** The spare check measures reach between cell
+centres at the routed layout. The flow's own stop at placement judges
+registers on the rows only, so a register that legalization later moves far
+could only be caught by the check on the routed layout.
+
+**Flat timing.** Flat timing across a hierarchy has nothing to judge, since
+the block is one level.
