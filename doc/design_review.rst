@@ -334,5 +334,7 @@ that answers it. A run that has not been made yet is marked open.
      - CI adds only ``--only lock,design,bench`` of ``beamish_tph_1g2``,
        because revision 1.2's mutants and coverage, on the same RTL and
        bench, already run there.
-     - Open. The measured CI time, and the release run's time in its
-       record
+     - In part. ``.ci/run`` on a clean clone of commit 5d4970d with an
+       empty HOME passed in 924 s, the part's group taking 130 s of bench
+       runs. The time of ``make signoff`` on four configurations is still
+       to come with the release run
