@@ -303,7 +303,7 @@ that answers it. A run that has not been made yet is marked open.
      - Run r19 (``runs/r19_1g2_first_trial.rst``). The first placed and
        clock-tree trial read a window of 3.9 ps at SS and 129.9 ps at FF on
        its worst input, and ``tlp_ready`` 132.6 and 191.8 ps. The routed
-       part reads 85.8 ps or more at SS. Sign-off's setup and the views'
+       part (trial 16) reads 83.4 ps or more at SS. Sign-off's setup and the views'
        undriven hold of the routed part are in the README's targets table
    * - G2
      - The locked testbench fails ``core_reset`` at a 0.833 ns bench clock,
@@ -324,17 +324,19 @@ that answers it. A run that has not been made yet is marked open.
      - Low
      - ``cmp`` on the DEF and the routed netlist, and the GDS compared layer
        by layer with ``checks/mask_diff.py``.
-     - In part. ``make rebuilt-same`` against run r18's build found the
-       DEF and netlist equal and 0 of 46 GDS layers changed for all three,
-       after each change to the shared flow in run r19. The release's own
-       run record is still to come
+     - Run r20 (``runs/r20_release.rst``). In release 1.3's clean clone,
+       ``make rebuilt-same`` against run r18's clean-clone build found the
+       DEF and routed netlist equal and 0 of 46 GDS layers changed for the
+       base, the ECO and the metal ECO. The part's own layout equalled
+       run r19's trial 16 in the same way
    * - G4
      - A fourth configuration lengthens CI and ``make signoff``.
      - Low
      - CI adds only ``--only lock,design,bench`` of ``beamish_tph_1g2``,
        because revision 1.2's mutants and coverage, on the same RTL and
        bench, already run there.
-     - In part. ``.ci/run`` on a clean clone of commit 5d4970d with an
-       empty HOME passed in 924 s, the part's group taking 130 s of bench
-       runs. The time of ``make signoff`` on four configurations is still
-       to come with the release run
+     - ``.ci/run`` on a clean clone of commit 5d4970d with an empty HOME
+       passed in 924 s, the part's group taking 130 s of bench runs, and
+       CI passed on 3128724 in 917 s. In run r20, ``make signoff`` on four
+       configurations took 7,438 s (6,089 s for three in run r18), and the
+       four release runs 5,326 s more (run r20, ``runs/r20_release.rst``)

@@ -5,7 +5,8 @@ Beamish-TPH is hardened once, flat, in ASAP7 at 1.0 GHz. We closed the
 layout on the installed kit and then closed it again by an ECO on an updated
 kit, and the hand-off views come from the ECO. Release 1.1 added spare
 cells, and revision 1.2 used them for one new control bit, changed in metal
-only. Each release is a commit, and a clean clone of it beside the locked
+only. Release 1.3 adds a 1.2 GHz part with revision 1.2's function, laid
+out anew in the same outline and pins. Each release is a commit, and a clean clone of it beside the locked
 limits was signed off with ``make signoff`` and ``signoff run --release``.
 The records of the runs named here are in ``runs/``.
 
@@ -164,11 +165,59 @@ and its release from a clean clone (run r18):
 - The picture of the spare clusters (``runs/spares.png``).
 - The repeated paragraph in the README's release section.
 
+Release 1.3
+-----------
+
+Release 1.3 adds the 1.2 GHz part, ``beamish_tph_1g2`` (*Beamish-TPH
+specification*, section "Speed grade at 1.2 GHz"). It has revision 1.2's
+function and register map, is synthesized at 0.833 ns on the updated kit,
+and is laid out anew in the 1.0 GHz part's outline, pins and pin order, so
+that it drops into the same slots and its abstract equals release 1.1's.
+Its sign-off configuration, ``signoff/beamish_tph_1g2.toml``, includes the
+locked limits of the part. Its constraints are in ``constraints/1g2/``, with
+port budgets as shares of the period, and its bench runs use clocks of
+0.834 and 10.008 ns, because the locked bench's APB phase check needs the
+APB period to be a whole number of core periods. The flow is the 1.0 GHz
+part's, with the changes that ``flow/settings_1g2.tcl`` lists, each with
+the report that asked for it. No RTL change was needed.
+
+The west-edge inputs bound the part, as the plan expected: their setup
+slack and their hold with the ports undriven share one window per corner.
+Run r19 widened that window from 3.9 ps on the first trial to 83.4 ps or
+more at SS on the routed part, by placing the input and ``tlp_ready``
+registers beside their pins, giving them clock buffers of their own that
+are kept off early taps, and trimming the hold padding at global route and
+again as an ECO round on the routed design (``runs/r19_1g2_first_trial.rst``).
+Trial 16 gave SIGNOFF PASS in the working checkout: setup +12.0 ps at SS,
+hold +7.9 ps at FF, 106.9 mW, 0.65% IR drop, 9,142 um2 of cells and 7.6%
+SLVT.
+
+Release 1.3 is commit 3128724. In run r20, a clean clone of it beside the
+locked limits ran ``make signoff`` (7,438 s), which gave SIGNOFF PASS on
+``beamish_tph``, ``beamish_tph-eco``, ``beamish_tph-meco`` and
+``beamish_tph_1g2``. Every own check passed, each bad input was caught, and
+``record`` passed against runs r15, r17 and r19. It then ran ``signoff run
+--release`` on each of the four, one after the other, which gave SIGNOFF
+PASS with the release bars passed on all four. ``make rebuilt-same``
+found the base, the ECO and the metal ECO equal to release 1.2's
+clean-clone build (run r18): DEF and routed netlist equal, and 0 of 46 GDS
+layers changed (``runs/r20_release.rst``).
+
 Open items in detail
 --------------------
 
 The sign-off pending list, ``tb/pending``, is empty. The items below are
 open or weak.
+
+**Margins of the 1.2 GHz part.** The part closes at +12.0 ps of setup at
+SS and +7.9 ps of hold at FF (run r19). Its worst setup paths are the
+west-edge inputs, whose window is shared with the views' undriven hold. In
+trials 12 to 14 sign-off read a few picoseconds and percent worse than the
+flow's own extraction. The port groups' clock taps are chosen on estimated
+clock wires, whose routed arrival moves by about 20 ps; a tree built with
+the groups in it would not need that correction. A change to the flow or
+the kit may therefore cost the part its closure, and should be judged on
+the routed part before it lands.
 
 **Spare reach after revision 1.2.** Clusters 28 and 29 have no NOR2, AOI22
 or tie-high cell left, so the nearest unused one of those kinds lies up to

@@ -40,6 +40,8 @@ r18    1b8cc41  clean ``make signoff``,   +51.3 (4) 0        +13.3 (4) 0        
                 release 1.2, all three
 r19    d4e6a39  1.2 GHz part, 16 layouts, +12.0 (5) 0        +7.9 (5)  0        0        9,142 (5)   ``r19_1g2_first_trial.rst``
                 working tree ``--record``
+r20    3128724  clean ``make signoff``,   +12.0 (5) 0        +7.9 (5)  0        0        9,142 (5)   ``r20_release.rst``
+                release 1.3, all four
 ====== ======== ========================= ========= ======== ========= ======== ======== =========== =====================================
 
 (1) OpenSTA on the unbuffered netlist; the synthesis estimate read 0 ps.

@@ -203,4 +203,5 @@ Not done
   trials 12 to 14 showed sign-off reading a few picoseconds and percent
   worse than the flow's own extraction.
 - The release run (a clean clone's ``make signoff`` on all four
-  configurations, then ``--release`` on each) was not made.
+  configurations, then ``--release`` on each) was not made in this run;
+  run r20 (``r20_release.rst``) made it on commit 3128724.
