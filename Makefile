@@ -14,7 +14,10 @@ include tools/tools.mk
 -include checks/checks.mk
 -include eco/eco.mk
 -include eco/rev1_2.mk
+-include eco/lp.mk
 -include flow/1g2.mk
+-include flow/lp.mk
+-include checks/idle.mk
 -include flow/handoff.mk
 -include flow/probe.mk
 

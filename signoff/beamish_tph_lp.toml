@@ -1,0 +1,107 @@
+# beamish_tph_lp: the power-recovered 1.0 GHz part, revision 1.2's function
+# with every macro clock gated to its accesses, on the updated kit, in the
+# 1.0 GHz part's outline and pins
+
+include = ["signoff/beamish_tph_lp.limits.toml", "signoff/common.toml"]
+
+# The RTL of revision 1.2 with the part's patch after it, a copy that make
+# writes, and revision 1.2's bench at 1.0 ns and 10 ns
+design = "$design"
+
+[vars]
+design = "eco/design_lp.json"
+
+[files]
+synth = "build/lp/syn/beamish_tph.v"
+def = "build/lp/route/beamish_tph.def"
+gds = "build/lp/route/beamish_tph.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Updated kit
+# Liberty without the withdrawn cells and extraction rules with the new
+# wire capacitance, from the copy that eco/kit_update.py builds
+[[corner]]
+name = "SS"
+role = "slow"
+lib = [
+    "build/kit/platforms/asap7/lib/NLDM/asap7sc7p5t_*_LVT_SS_*",
+    "build/kit/platforms/asap7/lib/NLDM/asap7sc7p5t_*_RVT_SS_*",
+    "build/kit/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SLVT_SS_*",
+]
+rcx = "build/kit/platforms/asap7/rcx_patterns.rules"
+
+[[corner]]
+name = "TT"
+role = "typical"
+lib = [
+    "build/kit/platforms/asap7/lib/NLDM/asap7sc7p5t_*_LVT_TT_*",
+    "build/kit/platforms/asap7/lib/NLDM/asap7sc7p5t_*_RVT_TT_*",
+    "build/kit/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SLVT_TT_*",
+]
+rcx = "build/kit/platforms/asap7/rcx_patterns.rules"
+
+# The kit holds a second SIMPLE RVT FF library (250407) with some of the
+# same cells; the base's corner takes the 211120 one, and so does this.
+[[corner]]
+name = "FF"
+role = "fast"
+lib = [
+    "build/kit/platforms/asap7/lib/NLDM/asap7sc7p5t_*_LVT_FF_*",
+    "build/kit/platforms/asap7/lib/NLDM/asap7sc7p5t_*_RVT_FF_nldm_211120.*",
+    "build/kit/platforms/asap7/lib/NLDM/asap7sc7p5t_*_RVT_FF_nldm_22*",
+    "build/kit/platforms/asap7/lib/NLDM/asap7sc7p5t_*_RVT_FF_nldm_FAKE.*",
+    "build/kit/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SLVT_FF_*",
+]
+rcx = "build/kit/platforms/asap7/rcx_patterns.rules"
+
+# Against the kit-update ECO's routed layout: a new implementation in the
+# same slot
+[frozen]
+start = "build/eco/route/beamish_tph.def"
+keep = ["outline", "pins", "pin_order", "ports"]
+reason = "the power-recovered part drops into the 1.0 GHz part's slot in each root port, so its die outline, pins, pin order and ports are release 1.1's; its cells, placement, clock tree and wiring are its own"
+
+# Mutants in the modules that the part's patch changes. The others are
+# revision 1.2's as they stand, and its configuration draws mutants from them.
+[[mutants.keep]]
+module = "tph_sync"
+reason = "unchanged from revision 1.2, whose mutants are drawn in its own run"
+
+[[mutants.keep]]
+module = "tph_reset_sync"
+reason = "unchanged from revision 1.2, whose mutants are drawn in its own run"
+
+[[mutants.keep]]
+module = "tph_apb_regs"
+reason = "unchanged from revision 1.2, whose mutants are drawn in its own run"
+
+[[mutants.keep]]
+module = "tph_core_regs"
+reason = "unchanged from revision 1.2, whose mutants are drawn in its own run"
+
+[[mutants.keep]]
+module = "tph_hazard"
+reason = "unchanged from revision 1.2, whose mutants are drawn in its own run"
+
+[[mutants.keep]]
+module = "tph_issue_queue"
+reason = "unchanged from revision 1.2, whose mutants are drawn in its own run"
+
+[[mutants.keep]]
+module = "tph_req_issue"
+reason = "unchanged from revision 1.2, whose mutants are drawn in its own run"
+
+[[mutants.keep]]
+module = "tph_rsp"
+reason = "unchanged from revision 1.2, whose mutants are drawn in its own run"
+
+[[mutants.keep]]
+module = "tph_retire"
+reason = "unchanged from revision 1.2, whose mutants are drawn in its own run"
