@@ -64,8 +64,9 @@ lp-gate-open-negative: $(LP_GATE_OPEN)/design.json
 	if grep -q "^SIGNOFF PASS\|^SIGNOFF PARTIAL" $(LP_GATE_OPEN)/signoff.log \
 			&& ! grep -q "^FAIL  bench" $(LP_GATE_OPEN)/signoff.log; then \
 		echo "MISSED: the bench passed with a read gate held open"; exit 1; \
-	elif grep -rqs "Assertion failed in .*u_request_rf" $(LP_GATE_OPEN)/signoff/bench; then \
-		echo "caught: $$(grep -rhm1 'Assertion failed' $(LP_GATE_OPEN)/signoff/bench | sed 's/^.*%Error: //')"; \
+	elif grep -rqs --include='*.log' "Assertion failed in .*_rf: 'assert' failed" $(LP_GATE_OPEN)/signoff/bench; then \
+		echo "caught: $$(grep -rh --include='*.log' "Assertion failed in .*_rf: 'assert' failed" $(LP_GATE_OPEN)/signoff/bench \
+			| head -1 | sed 's/^.*%Error: //')"; \
 	else \
 		echo "the bench failed for another reason:"; tail -5 $(LP_GATE_OPEN)/signoff.log; exit 1; \
 	fi

@@ -160,38 +160,18 @@ diff -ruN a/rtl/tph_in_buffer.v b/rtl/tph_in_buffer.v
      input  wire         reset_ports,
  
      // TLP bus
-@@ -53,8 +54,9 @@
-     localparam DROP_POISONED = 2'd2;
+@@ -54,7 +55,9 @@
      localparam DROP_ZERO_LENGTH = 2'd3;
  
--    // Input register, loaded every cycle with no logic in front. Header
+     // Input register, loaded every cycle with no logic in front. Header
 -    // bits that the unit never reads are not kept.
-+    // Input register with no logic in front. Header bits that the unit
-+    // never reads are not kept. The header and data flops are clocked only
-+    // when a beat is offered, since nothing reads them otherwise.
++    // bits that the unit never reads are not kept. It has no clock gate:
++    // tlp_valid arrives 650 ps into the cycle, and a gate ahead of these
++    // 600 flops is clocked over 200 ps before them.
      reg         input_offered;
      reg         input_ready;
      reg         input_sop;
-@@ -70,6 +72,18 @@
-         input_offered <= tlp_valid;
-         input_ready <= tlp_ready;
-         input_sop <= tlp_sop;
-+    end
-+
-+    wire input_clock;
-+
-+    tph_clock_gate u_input_gate (
-+        .clk         (clk),
-+        .enable      (tlp_valid),
-+        .test_enable (scan_en),
-+        .gated_clk   (input_clock)
-+    );
-+
-+    always @(posedge input_clock) begin
-         fmt_type <= tlp_hdr[31:24];
-         th <= tlp_hdr[16];
-         poisoned <= tlp_hdr[14];
-@@ -128,9 +142,9 @@
+@@ -128,9 +131,9 @@
      wire [9:0]              input_control = {input_sop, drop_kind, extra, beats_less_one};
  
      // FIFO storage
@@ -204,7 +184,7 @@ diff -ruN a/rtl/tph_in_buffer.v b/rtl/tph_in_buffer.v
      reg [1:0]            read_pointer;
      reg [2:0]            stored;
  
-@@ -245,13 +259,31 @@
+@@ -245,13 +248,31 @@
  
      // Every arriving beat is written at the write pointer, which is always
      // a free entry, and only the pointer waits for the release decision.
@@ -242,7 +222,7 @@ diff -ruN a/rtl/tph_in_buffer.v b/rtl/tph_in_buffer.v
  
      // Release register
      always @(posedge clk) begin
-@@ -265,6 +297,20 @@
+@@ -265,6 +286,20 @@
          beat_first <= head_first;
          beat_last <= head_last;
          beat_extra <= head_tlp_extra;
