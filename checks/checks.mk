@@ -145,12 +145,12 @@ $(MECO_PICTURE): $(MECO_DIR)/beamish_tph.def $(MECO_CHANGES) flow/picture_spares
 	@grep -h "^picture:" $(@D)/meco_picture.log
 
 # Released layouts against another build of them
-# The base, the kit-update ECO and the metal ECO of this build must equal those
-# of REFERENCE (another build folder, such as a clean clone's): the DEF and the
-# routed netlist byte for byte, and the GDS layer by layer, since the GDS
-# writer stamps the write time into the file.
+# The base, the kit-update ECO, the metal ECO and the 1.2 GHz part of this
+# build must equal those of REFERENCE (another build folder, such as a clean
+# clone's): the DEF and the routed netlist byte for byte, and the GDS layer by
+# layer, since the GDS writer stamps the write time into the file.
 REFERENCE ?=
-RELEASED_FOLDERS := route eco/route meco/route
+RELEASED_FOLDERS := route eco/route meco/route 1g2/route
 REBUILT_DIR ?= $(BUILD)/rebuilt
 
 .PHONY: rebuilt-same rebuilt-same-negative

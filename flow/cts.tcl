@@ -4,6 +4,7 @@ set flow_dir [file dirname [info script]]
 source $flow_dir/platform.tcl
 source $flow_dir/corners.tcl
 source $flow_dir/checks.tcl
+source $flow_dir/macro_gates.tcl
 set out $::env(OUT)
 
 read_db $::env(PLACED)
@@ -39,9 +40,20 @@ foreach inst [$block getInsts] {
     }
     foreach iterm [$inst getITerms] {
         if {[$iterm getNet] in $clock_nets} {
-            dict lappend macro_pins $inst [list [[$iterm getMTerm] getName] [$iterm getNet]]
+            dict lappend macro_pins $inst [list [[$iterm getMTerm] getName] [$iterm getNet] $iterm]
             $iterm disconnect
         }
+    }
+}
+
+# A gated macro clock pin stays on its gate, and the gate's clock pin comes
+# off the clock net in its place. The macro's pin is still the one timed.
+foreach entry [macro_gates] {
+    lassign $entry gate inst pin
+    set gate_clock [$gate findITerm CLK]
+    if {[$gate_clock getNet] in $clock_nets} {
+        dict lappend macro_pins $inst [list $pin [$gate_clock getNet] $gate_clock]
+        $gate_clock disconnect
     }
 }
 puts "clock tree: [dict size $macro_pins] macros taken off the clock nets"
@@ -152,12 +164,18 @@ foreach {inst pins} $macro_pins {
     set net [odb::dbNet_create $block ${name}_clock]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
+    set gated 0
     foreach pin $pins {
-        [$inst findITerm [lindex $pin 0]] connect $net
+        [lindex $pin 2] connect $net
+        if {[[lindex $pin 2] getInst] ne $inst} {
+            set gated 1
+        }
     }
+    # The gates stand 1.5 um out from the pins, so their buffer stands beyond them
     set box [$inst getBBox]
     set side [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2 ? -1 : 1}]
-    $buffer setLocation [expr {$pin_x + $side * round(1.5 * $dbu)}] [expr {$pin_y - round(0.27 * $dbu)}]
+    set reach [expr {$gated ? 4.0 : 1.5}]
+    $buffer setLocation [expr {$pin_x + $side * round($reach * $dbu)}] [expr {$pin_y - round(0.27 * $dbu)}]
     $buffer setPlacementStatus PLACED
     dict set macro_buffers $buffer [list $clock_net $pin_x $pin_y [lindex $pins 0 0] [$inst getName]]
 }
@@ -305,8 +323,14 @@ repair_timing -setup -setup_margin $::setting(cts_setup_margin)
 # untimed scan_en tree, whose edges they then blunt.
 set delay_cells [get_lib_cells HB*_ASAP7_75t_L]
 unset_dont_use $delay_cells
+if {!$::setting(hold_repair_slvt)} {
+    set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+}
 repair_timing -hold -hold_margin $::setting(cts_hold_margin) {*}$::setting(hold_repair_options)
 set_dont_use $delay_cells
+if {!$::setting(hold_repair_slvt)} {
+    unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+}
 
 detailed_placement
 check_placement -verbose
@@ -323,5 +347,6 @@ foreach scene $scenes {
 }
 report_checks -path_delay min_max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 1 > $out/4_cts_paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/4_cts_limits.txt
+macro_gate_enable_slack 4_cts
 
 write_db $out/4_cts.odb

@@ -30,7 +30,7 @@ outline:
 # FLOW_SETTINGS names a part's own settings, read after flow/settings.tcl
 FLOW_SETTINGS ?=
 export FLOW_SETTINGS
-STAGE_SCRIPTS := flow/platform.tcl flow/settings.tcl $(FLOW_SETTINGS) flow/checks.tcl flow/scan.tcl tools/tools.mk
+STAGE_SCRIPTS := flow/platform.tcl flow/settings.tcl $(FLOW_SETTINGS) flow/checks.tcl flow/scan.tcl flow/macro_gates.tcl tools/tools.mk
 STAGE_ENV = OUT=$(PLACE_DIR) NETLIST=$(SYN_DIR)/beamish_tph.v SDC=$(PLACE_SDC) \
 	THREADS=$(PLACE_THREADS) OUTLINE=$(PLACE_OUTLINE)
 
@@ -47,7 +47,7 @@ $(PLACE_DIR)/$(1).odb: $(PLACE_DIR)/$(1).sha256
 	$(STAGE_ENV) $(PLACE_ROUTE) flow/$(2).tcl > $(PLACE_DIR)/logs/$(1).log 2>&1 \
 		|| { grep -h "FLOW-FAIL\|ERROR" $(PLACE_DIR)/logs/$(1).log || tail -5 $(PLACE_DIR)/logs/$(1).log; exit 1; }; \
 	echo "$(1) $$$$(( $$$$(date +%s) - start ))" > $(PLACE_DIR)/logs/$(1).seconds
-	@grep -h "^outline:\|^macros:\|^pins:\|^grid:\|^scan:\|^global placement:\|^spares:\|^place:" $(PLACE_DIR)/logs/$(1).log || true
+	@grep -h "^outline:\|^macros:\|^pins:\|^grid:\|^scan:\|^global placement:\|^spares:\|^place:\|^gates:" $(PLACE_DIR)/logs/$(1).log || true
 endef
 
 $(eval $(call stage,2_floorplan,floorplan,$(SYN_DIR)/beamish_tph.v $(wildcard $(PLACE_OUTLINE))))
@@ -106,10 +106,12 @@ ROUTE_THREADS ?= 8
 ROUTE_PLACED ?= $(PLACE_DIR)/3_place.odb
 SHIFT_SDC ?= constraints/shift.sdc
 KLAYOUT ?= klayout
-ROUTE_SCRIPTS := flow/platform.tcl flow/settings.tcl $(FLOW_SETTINGS) flow/hold_trim.tcl flow/corners.tcl flow/checks.tcl tools/tools.mk
+ROUTE_SCRIPTS := flow/platform.tcl flow/settings.tcl $(FLOW_SETTINGS) flow/hold_trim.tcl flow/corners.tcl flow/checks.tcl flow/macro_gates.tcl tools/tools.mk
 POST_ROUTE_REPAIR ?= tools/post_route_repair.tcl
+# A part with power recovery finishes from that stage's database
+FINISH_FROM ?= 5_repair
 ROUTE_ENV = OUT=$(ROUTE_DIR) PLACED=$(ROUTE_PLACED) SDC=$(PLACE_SDC) SHIFT_SDC=$(SHIFT_SDC) THREADS=$(ROUTE_THREADS) \
-	ROUTED=$(ROUTE_DIR)/5_route.odb STAGE=5_repair REPAIRED=$(ROUTE_DIR)/5_repair.odb \
+	ROUTED=$(ROUTE_DIR)/5_route.odb STAGE=5_repair REPAIRED=$(ROUTE_DIR)/$(FINISH_FROM).odb \
 	POST_ROUTE_REPAIR=$(POST_ROUTE_REPAIR)
 
 .PHONY: cts route gds route-times clock-check clock-check-negative post-route-negative
@@ -131,7 +133,7 @@ $(1)/$(5): $(1)/$(2).sha256
 	$(6) $(PLACE_ROUTE) flow/$(3).tcl > $(1)/logs/$(2).log 2>&1 \
 		|| { grep -h "FLOW-FAIL\|ERROR" $(1)/logs/$(2).log || tail -5 $(1)/logs/$(2).log; exit 1; }; \
 	echo "$(2) $$$$(( $$$$(date +%s) - start ))" > $(1)/logs/$(2).seconds
-	@grep -h "^clock tree: [a-z_]* corner\|^route:\|^eco:\|^post-route:\|^finish:" $(1)/logs/$(2).log || true
+	@grep -h "^clock tree: [a-z_]* corner\|^route:\|^eco:\|^post-route:\|^recovery:\|^finish:\|^gates:" $(1)/logs/$(2).log || true
 
 $(1)/beamish_tph.def $(1)/beamish_tph.v $(1)/beamish_tph.sdc $(1)/beamish_tph_shift.sdc $(1)/beamish_tph.spef: $(1)/beamish_tph.odb
 endef
@@ -142,7 +144,8 @@ route_stage = $(call layout_stage,$(ROUTE_DIR),$(1),$(2),$(3),$(4),$(ROUTE_ENV))
 $(eval $(call route_stage,4_cts,cts,$(ROUTE_PLACED),4_cts.odb))
 $(eval $(call route_stage,5_route,route,$(ROUTE_DIR)/4_cts.odb,5_route.odb))
 $(eval $(call route_stage,5_repair,post_route,$(ROUTE_DIR)/5_route.odb flow/extracted.tcl $(POST_ROUTE_REPAIR),5_repair.odb))
-$(eval $(call route_stage,6_finish,finish,$(ROUTE_DIR)/5_repair.odb flow/extracted.tcl,beamish_tph.odb))
+$(eval $(call route_stage,5_recover,recover,$(ROUTE_DIR)/5_repair.odb flow/extracted.tcl,5_recover.odb))
+$(eval $(call route_stage,6_finish,finish,$(ROUTE_DIR)/$(FINISH_FROM).odb flow/extracted.tcl,beamish_tph.odb))
 
 # GDS and picture of a routed folder: $(call routed_views,FOLDER,PLATFORM)
 # The picture shows cells, macros, pins and the top signal layer, so that the
@@ -167,7 +170,7 @@ endef
 
 $(eval $(call routed_views,$(ROUTE_DIR),$(FLOW_HOME)/platforms/asap7))
 
-ROUTE_STAGES := 4_cts 5_route 5_repair 6_finish gds
+ROUTE_STAGES := 4_cts 5_route 5_repair 5_recover 6_finish gds
 
 route-times:
 	@for stage in $(ROUTE_STAGES); do cat $(ROUTE_DIR)/logs/$$stage.seconds 2>/dev/null; done \

@@ -3,11 +3,16 @@
 set flow_dir [file dirname [info script]]
 source $flow_dir/platform.tcl
 source $flow_dir/checks.tcl
+source $flow_dir/macro_gates.tcl
 set out $::env(OUT)
 
 read_db $out/3_scan_swap.odb
 read_constraints $::env(SDC) $out/3_gpl_sdc.log
 source $platform_dir/setRC.tcl
+if {$::setting(macro_gate_clock_latency) ne ""} {
+    set gates [macro_gate_clock_latency [expr {$::setting(macro_gate_clock_latency)}]]
+    puts "global placement: clock latency $::setting(macro_gate_clock_latency) ps on $gates macro gates"
+}
 
 check_endpoints $out/3_gpl_check_setup.log 1
 check_macros
@@ -93,7 +98,13 @@ if {$::setting(port_registers_at_pins)} {
     puts "global placement: $moved port registers moved to their pins"
 }
 
+# Macro gates beside their pins
+if {$::setting(macro_gates_at_pins)} {
+    puts "global placement: [place_macro_gates $::setting(macro_gate_cell)] macro gates moved beside their pins"
+}
+
 estimate_parasitics -placement
 puts [format "global placement: worst setup slack %.1f ps, total %.1f ps" [sta::worst_slack -max] [sta::total_negative_slack -max]]
+macro_gate_enable_slack 3_gpl
 
 write_db $out/3_gpl.odb

@@ -3,11 +3,16 @@
 set flow_dir [file dirname [info script]]
 source $flow_dir/platform.tcl
 source $flow_dir/checks.tcl
+source $flow_dir/macro_gates.tcl
 set out $::env(OUT)
 
 read_db $out/3_stitch.odb
 read_constraints $::env(SDC) $out/3_place_sdc.log
 source $platform_dir/setRC.tcl
+if {$::setting(macro_gate_clock_latency) ne ""} {
+    set gates [macro_gate_clock_latency [expr {$::setting(macro_gate_clock_latency)}]]
+    puts "place: clock latency $::setting(macro_gate_clock_latency) ps on $gates macro gates"
+}
 pad_cells
 
 # Port buffers
@@ -229,6 +234,7 @@ if {$slvt > 0.28 * $cells} {
     fail "SLVT is [format %.1f [expr {100.0 * $slvt / $cells}]]% of the cells, over 28%"
 }
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 1 > $out/3_place_paths.txt
+macro_gate_enable_slack 3_place
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/3_place_limits.txt
 
 write_db $out/3_place.odb

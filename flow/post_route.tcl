@@ -79,6 +79,11 @@ if {$misses == 0} {
     }
     exit 0
 }
+# The routed repair mends setup and hold in one call, so a part that keeps
+# SLVT out of hold padding keeps it out of this repair altogether
+if {!$::setting(hold_repair_slvt)} {
+    set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+}
 source $::env(POST_ROUTE_REPAIR)
 write_db $out/$stage.odb
 set misses [extracted_timing ${stage}_after $hold_floor]

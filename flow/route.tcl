@@ -95,8 +95,14 @@ repair_timing -setup -setup_margin 10
 # clock tree stage
 set delay_cells [get_lib_cells HB*_ASAP7_75t_L]
 unset_dont_use $delay_cells
+if {!$::setting(hold_repair_slvt)} {
+    set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+}
 repair_timing -hold -hold_margin 10 {*}$::setting(hold_repair_options)
 set_dont_use $delay_cells
+if {!$::setting(hold_repair_slvt)} {
+    unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+}
 
 # Hold trim on the TLP inputs
 if {$::setting(hold_trim_margin) ne ""} {

@@ -13,6 +13,13 @@ set ::setting(scan_enable_buffers_fixed) 0
 # Placement repair
 # TLP port buffers moved onto their pins
 set ::setting(port_buffers_at_pins) 0
+# Clock gates of the macros' clock pins placed beside those pins, and the
+# cell they are made; empty keeps synthesis's cell
+set ::setting(macro_gates_at_pins) 0
+set ::setting(macro_gate_cell) ""
+# Ideal clock latency in ps on those gates' clock pins at placement, which
+# stands for the gate's own delay ahead of the macro; empty sets none
+set ::setting(macro_gate_clock_latency) ""
 
 # Clock tree
 # Port registers of the TLP bus hung on buffers of their own, tapped from the
@@ -23,6 +30,8 @@ set ::setting(cts_setup_margin) 20
 set ::setting(cts_hold_margin) 15
 # Further options of hold repair, after the tree and at global route
 set ::setting(hold_repair_options) {}
+# SLVT cells open to hold repair, as to setup repair
+set ::setting(hold_repair_slvt) 1
 
 # Global route
 # Delay cells before the TLP port registers made smaller while hold at every
@@ -33,6 +42,9 @@ set ::setting(hold_trim_margin) ""
 # The same trim on the routed, extracted design, as an ECO round; empty
 # leaves it out
 set ::setting(post_route_trim_margin) ""
+# Power recovery after post-route repair: cells are made smaller where setup
+# slack stays above this margin, in ps; empty leaves the stage out
+set ::setting(power_recovery_margin) ""
 # Slew limit in ps that post-route repair works to, in place of the
 # constraints'; empty keeps theirs
 set ::setting(post_route_max_slew) ""

@@ -1,0 +1,81 @@
+# The power-recovered 1.0 GHz part, beamish_tph_lp
+# The part's patched copy synthesized at 1.0 ns on the updated kit (eco/lp.mk),
+# then the layout stages of the 1.0 GHz part in folders of their own, with the
+# updated kit as the platform, the 1.0 GHz constraints and a power-recovery
+# stage before the finish. The 1.0 GHz part's outline file gives the die, so
+# the floorplan, macros and pins come out as release 1.1's;
+# flow/settings_lp.tcl holds the settings that differ.
+
+LP_PLACE_DIR = $(LP_DIR)/place
+LP_ROUTE_DIR = $(LP_DIR)/route
+LP_THREADS ?= $(THREADS)
+
+LP_LAYOUT = $(MAKE) --no-print-directory SYN_GIVEN=1 SYN_DIR=$(LP_SYN_DIR) \
+	PLACE_DIR=$(LP_PLACE_DIR) ROUTE_DIR=$(LP_ROUTE_DIR) FINISH_FROM=5_recover \
+	FLOW_HOME=$(abspath $(KIT_HOME)) FLOW_SETTINGS=flow/settings_lp.tcl \
+	PLACE_THREADS=$(LP_THREADS) ROUTE_THREADS=$(LP_THREADS)
+
+.PHONY: lp-place lp-cts lp-route lp-gds
+lp-place: $(LP_SYN_DIR)/beamish_tph.v
+	$(LP_LAYOUT) place
+
+lp-cts: $(LP_SYN_DIR)/beamish_tph.v
+	$(LP_LAYOUT) cts
+
+lp-route: $(LP_SYN_DIR)/beamish_tph.v
+	$(LP_LAYOUT) route
+
+lp-gds: $(LP_SYN_DIR)/beamish_tph.v
+	$(LP_LAYOUT) route gds
+
+# Own checks on the power-recovered part
+# The same checks as on the 1.2 GHz part, each on this part's files, with
+# the RTL's four-state reset check on the patched copy as well. Every call
+# that reaches a layout target goes through $(LP_LAYOUT), so that the stamps
+# see the part's settings and nothing is rebuilt with another's.
+LP_DEF = $(LP_ROUTE_DIR)/beamish_tph.def
+LP_NETLIST = $(LP_ROUTE_DIR)/beamish_tph.v
+LP_CHAINS = $(LP_PLACE_DIR)/scan_chains.txt
+LP_HANDOFF_VARS = HANDOFF_FROM=$(LP_ROUTE_DIR) HANDOFF_DIR=$(LP_DIR)/handoff
+LP_RTL = $(addprefix $(CURDIR)/,$(shell python3 -c "import json; print(' '.join(json.load(open('eco/design_lp.json'))['files']))"))
+
+.PHONY: lp-own-checks lp-equiv lp-handoff lp-handoff-check lp-handoff-check-negative
+lp-own-checks: lp-gds kit
+	$(MAKE) --no-print-directory withdrawn-check WITHDRAWN_NETLIST=$(LP_NETLIST)
+	$(MAKE) --no-print-directory lp-equiv
+	$(MAKE) --no-print-directory xcheck-rtl XCHECK_DIR=$(LP_DIR)/xcheck XCHECK_RTL="$(LP_RTL)"
+	$(MAKE) --no-print-directory xcheck-netlist XCHECK_DIR=$(LP_DIR)/xcheck XCHECK_NETLIST=$(LP_NETLIST)
+	$(LP_LAYOUT) scan-shift scan-shift-negative SCAN_NETLIST=$(LP_NETLIST) SCAN_CHAINS=$(LP_CHAINS) SCAN_DIR=$(LP_DIR)/scan_shift
+	$(LP_LAYOUT) clock-check clock-check-negative CLOCK_CHECK_LAYOUT=$(LP_ROUTE_DIR)/beamish_tph.odb \
+		CLOCK_CHECK_DIR=$(LP_DIR)/clock_check CLOCK_CHECK_FLOW_HOME=$(abspath $(KIT_HOME))
+	$(LP_LAYOUT) slvt-check slvt-check-negative SLVT_DEF=$(LP_DEF)
+	python3 checks/floorplan_check.py --routed --def $(LP_DEF) --chains $(LP_CHAINS)
+	$(LP_LAYOUT) floorplan-check floorplan-check-negative
+	$(MAKE) --no-print-directory macro-check macro-check-negative MACRO_DEF=$(LP_DEF) MACRO_BASE=$(ECO_DIR)/beamish_tph.def \
+		FLOW_HOME=$(abspath $(KIT_HOME))
+	$(LP_LAYOUT) spare-check spare-check-negative SPARE_DEF=$(LP_DEF) SPARE_CHAINS=$(LP_CHAINS) SPARE_WORK=$(LP_DIR)/spare_check
+	$(MAKE) --no-print-directory lp-handoff-check lp-handoff-check-negative
+	$(MAKE) --no-print-directory lp-idle
+
+# The routed netlist against the part's synthesized netlist, in functional mode
+lp-equiv: $(LP_SYN_DIR)/beamish_tph.v
+	$(CHECK_NETLISTS) $(LP_SYN_DIR)/beamish_tph.v $(LP_NETLIST) $(LP_DIR)/equiv $(THREADS)
+
+# Hand-off views: the same set as revision 1.2's, from the part's layout, and
+# an abstract that equals release 1.1's
+lp-handoff: lp-gds
+	@$(MAKE) --no-print-directory handoff $(LP_HANDOFF_VARS)
+
+lp-handoff-check: lp-handoff
+	@$(MAKE) --no-print-directory handoff-check $(LP_HANDOFF_VARS)
+	@$(MAKE) --no-print-directory handoff
+	python3 checks/lef_same.py $(HANDOFF_DIR)/beamish_tph.lef $(LP_DIR)/handoff/beamish_tph.lef
+
+lp-handoff-check-negative: lp-handoff
+	@$(MAKE) --no-print-directory handoff-check-negative $(LP_HANDOFF_VARS)
+	@sed '0,/RECT  \([0-9.]*\)0 /s//RECT  \11 /' $(LP_DIR)/handoff/beamish_tph.lef > $(LP_DIR)/handoff/work/moved.lef
+	@if cmp -s $(LP_DIR)/handoff/beamish_tph.lef $(LP_DIR)/handoff/work/moved.lef; then \
+		echo "lp-handoff: nothing to spoil in the abstract"; exit 1; fi
+	@if python3 checks/lef_same.py $(HANDOFF_DIR)/beamish_tph.lef $(LP_DIR)/handoff/work/moved.lef; then \
+		echo "MISSED: a moved rectangle passed the abstract comparison"; exit 1; \
+	else echo "caught: a moved rectangle in the abstract"; fi
