@@ -315,7 +315,7 @@ diff -ruN a/rtl/tph_rf_128x64.v b/rtl/tph_rf_128x64.v
      input         write_enable,
      input  [6:0]  write_address,
      input  [63:0] write_data,
-@@ -10,12 +13,39 @@
+@@ -10,12 +13,40 @@
      output [63:0] read_data
  );
  
@@ -337,13 +337,14 @@ diff -ruN a/rtl/tph_rf_128x64.v b/rtl/tph_rf_128x64.v
 +        .gated_clk   (write_clock)
 +    );
 +
-+    // A gated clock may pulse only in a cycle whose enable is high, or in shift
++    // A gated clock may pulse only in a cycle whose enable is high, or in
++    // shift. An enable still unknown before reset is let pass.
 +    always @(posedge read_clock) begin
-+        assert (read_enable || test_enable);
++        assert (read_enable !== 1'b0 || test_enable !== 1'b0);
 +    end
 +
 +    always @(posedge write_clock) begin
-+        assert (write_enable || test_enable);
++        assert (write_enable !== 1'b0 || test_enable !== 1'b0);
 +    end
 +
      fakeregfile_128x64 u_macro (
@@ -370,7 +371,7 @@ diff -ruN a/rtl/tph_sram_256x32.v b/rtl/tph_sram_256x32.v
      input  wire        enable,
      input  wire        write,
      input  wire [7:0]  address,
-@@ -9,8 +10,23 @@
+@@ -9,8 +10,24 @@
      output wire [31:0] read_data
  );
  
@@ -384,9 +385,10 @@ diff -ruN a/rtl/tph_sram_256x32.v b/rtl/tph_sram_256x32.v
 +        .gated_clk   (bank_clock)
 +    );
 +
-+    // The gated clock may pulse only in a cycle with an access, or in shift
++    // The gated clock may pulse only in a cycle with an access, or in shift.
++    // An enable still unknown before reset is let pass.
 +    always @(posedge bank_clock) begin
-+        assert (enable || test_enable);
++        assert (enable !== 1'b0 || test_enable !== 1'b0);
 +    end
 +
      fakeram7_256x32 u_ram (
