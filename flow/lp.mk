@@ -79,3 +79,42 @@ lp-handoff-check-negative: lp-handoff
 	@if python3 checks/lef_same.py $(HANDOFF_DIR)/beamish_tph.lef $(LP_DIR)/handoff/work/moved.lef; then \
 		echo "MISSED: a moved rectangle passed the abstract comparison"; exit 1; \
 	else echo "caught: a moved rectangle in the abstract"; fi
+
+# Idle run of the part
+# Its RTL and its routed netlist must leave all 24 macro clock pins still,
+# and its idle power at TT must stay within the target. Revision 1.2's
+# layout must fail the same power limit, and the copy with the read gates
+# held open must fail the RTL run on those ten pins.
+LP_IDLE_POWER_MAX ?= 15
+
+# $(call idle_power_within,FOLDER,LIMIT): exit 0 only with a figure at or under the limit
+idle_power_within = power=$$(sed -n 's/^idle-power: .* instances, \([0-9.]*\) mW in all.*/\1/p' $(1)/power/power.log); \
+	if [ -z "$$power" ]; then echo "idle power: no figure in $(1)/power/power.log"; exit 1; fi; \
+	if awk -v power=$$power -v limit=$(2) 'BEGIN { exit !(power <= limit) }'; then \
+		echo "idle power: PASS $$power mW, at most $(2) mW"; \
+	else echo "idle power: FAIL $$power mW, over $(2) mW"; exit 1; fi
+
+.PHONY: lp-idle lp-idle-rtl lp-idle-negative
+lp-idle-rtl: lp
+	$(MAKE) --no-print-directory idle-rtl IDLE_DESIGN=eco/design_lp.json IDLE_OUT=lp
+
+lp-idle: lp-gds lp-idle-rtl
+	$(MAKE) --no-print-directory idle-netlist IDLE_NETLIST=$(LP_NETLIST) IDLE_OUT=lp
+	$(MAKE) --no-print-directory idle-power IDLE_NETLIST=$(LP_NETLIST) IDLE_LAYOUT=$(LP_ROUTE_DIR)/beamish_tph.odb \
+		IDLE_SPEF=$(LP_ROUTE_DIR)/beamish_tph.spef IDLE_OUT=lp
+	@$(call idle_power_within,$(BUILD)/idle/lp,$(LP_IDLE_POWER_MAX))
+	$(MAKE) --no-print-directory lp-idle-negative
+
+lp-idle-negative: lp-gate-open
+	$(MAKE) --no-print-directory idle-check-negative
+	@$(MAKE) --no-print-directory idle-power IDLE_OUT=meco > $(BUILD)/idle/meco_power.log 2>&1 \
+		|| { echo "idle power of revision 1.2 did not run"; tail -5 $(BUILD)/idle/meco_power.log; exit 1; }
+	@if ( $(call idle_power_within,$(BUILD)/idle/meco,$(LP_IDLE_POWER_MAX)) ) > $(BUILD)/idle/meco_limit.log 2>&1; then \
+		echo "MISSED: revision 1.2's layout passed the idle power limit"; exit 1; \
+	else echo "caught: revision 1.2's layout, $$(sed 's/^idle power: //' $(BUILD)/idle/meco_limit.log)"; fi
+	@if $(MAKE) --no-print-directory idle-rtl IDLE_DESIGN=$(LP_GATE_OPEN)/design.json IDLE_OUT=lp_gate_open \
+			> $(BUILD)/idle/lp_gate_open.log 2>&1; then \
+		echo "MISSED: the RTL with its read gates held open passed the idle run"; exit 1; \
+	elif grep -q "^IDLE FAIL: 10 of 24 macro clock pins toggled" $(BUILD)/idle/lp_gate_open.log; then \
+		echo "caught: read gates held open, $$(grep -m1 '^IDLE FAIL' $(BUILD)/idle/lp_gate_open.log | sed 's/^IDLE FAIL: //')"; \
+	else echo "the held-open copy failed for another reason:"; grep FAIL $(BUILD)/idle/lp_gate_open.log | head -3; exit 1; fi
