@@ -362,9 +362,11 @@ def main():
             driver_net[(inst, pin)] = net
     components = design["components"]
 
-    def reaches(net, target, depth=6, inverted=False):
+    def reaches(net, target, depth=12, inverted=False):
         # Follows the buffers and inverter pairs that repair may have put on a
         # scan path. An odd count of inverters would break the listed polarity.
+        # Hold repair put six delay cells and the port buffer between the last
+        # flop of one chain and its scan_out pin, so the search goes 12 deep.
         # A flop of a metal fix has no scan input: its scan multiplexer is an
         # AOI22 whose A1 is a scan enable, and the scan data enter at A2.
         for inst, pin in loads.get(net, []):

@@ -71,10 +71,6 @@ reason = "the power-recovered part drops into the 1.0 GHz part's slot in each ro
 # Mutants in the modules that the part's patch changes. The others are
 # revision 1.2's as they stand, and its configuration draws mutants from them.
 [[mutants.keep]]
-module = "tph_sync"
-reason = "unchanged from revision 1.2, whose mutants are drawn in its own run"
-
-[[mutants.keep]]
 module = "tph_reset_sync"
 reason = "unchanged from revision 1.2, whose mutants are drawn in its own run"
 
