@@ -56,6 +56,7 @@ lp-own-checks: lp-gds kit
 	$(LP_LAYOUT) spare-check spare-check-negative SPARE_DEF=$(LP_DEF) SPARE_CHAINS=$(LP_CHAINS) SPARE_WORK=$(LP_DIR)/spare_check
 	$(MAKE) --no-print-directory lp-handoff-check lp-handoff-check-negative
 	$(MAKE) --no-print-directory lp-idle
+	$(MAKE) --no-print-directory lp-port-compare-negative
 
 # The routed netlist against the part's synthesized netlist, in functional mode
 lp-equiv: $(LP_SYN_DIR)/beamish_tph.v
@@ -94,7 +95,7 @@ idle_power_within = power=$$(sed -n 's/^idle-power: .* instances, \([0-9.]*\) mW
 		echo "idle power: PASS $$power mW, at most $(2) mW"; \
 	else echo "idle power: FAIL $$power mW, over $(2) mW"; exit 1; fi
 
-.PHONY: lp-idle lp-idle-rtl lp-idle-negative
+.PHONY: lp-idle lp-idle-rtl lp-idle-negative lp-idle-gate-open-negative
 lp-idle-rtl: lp
 	$(MAKE) --no-print-directory idle-rtl IDLE_DESIGN=eco/design_lp.json IDLE_OUT=lp
 
@@ -112,9 +113,61 @@ lp-idle-negative: lp-gate-open
 	@if ( $(call idle_power_within,$(BUILD)/idle/meco,$(LP_IDLE_POWER_MAX)) ) > $(BUILD)/idle/meco_limit.log 2>&1; then \
 		echo "MISSED: revision 1.2's layout passed the idle power limit"; exit 1; \
 	else echo "caught: revision 1.2's layout, $$(sed 's/^idle power: //' $(BUILD)/idle/meco_limit.log)"; fi
+	@$(MAKE) --no-print-directory lp-idle-gate-open-negative
+
+lp-idle-gate-open-negative: lp-gate-open
+	@mkdir -p $(BUILD)/idle
 	@if $(MAKE) --no-print-directory idle-rtl IDLE_DESIGN=$(LP_GATE_OPEN)/design.json IDLE_OUT=lp_gate_open \
 			> $(BUILD)/idle/lp_gate_open.log 2>&1; then \
 		echo "MISSED: the RTL with its read gates held open passed the idle run"; exit 1; \
 	elif grep -q "^IDLE FAIL: 10 of 24 macro clock pins toggled" $(BUILD)/idle/lp_gate_open.log; then \
 		echo "caught: read gates held open, $$(grep -m1 '^IDLE FAIL' $(BUILD)/idle/lp_gate_open.log | sed 's/^IDLE FAIL: //')"; \
 	else echo "the held-open copy failed for another reason:"; grep FAIL $(BUILD)/idle/lp_gate_open.log | head -3; exit 1; fi
+
+# Before and after by group: revision 1.2's metal ECO and the part, each at
+# sign-off's workload and at idle, once both sign-off runs have written
+# their power tables
+.PHONY: lp-power-table
+lp-power-table:
+	$(MAKE) --no-print-directory idle-power IDLE_OUT=meco
+	$(MAKE) --no-print-directory idle-power IDLE_OUT=lp IDLE_NETLIST=$(LP_NETLIST) \
+		IDLE_LAYOUT=$(LP_ROUTE_DIR)/beamish_tph.odb IDLE_SPEF=$(LP_ROUTE_DIR)/beamish_tph.spef \
+		IDLE_WORKLOAD_TABLE=$(BUILD)/signoff/beamish_tph_lp/power/instances.tsv \
+		IDLE_WORKLOAD_ACTIVITY=$(BUILD)/signoff/beamish_tph_lp/activity/activity.tcl
+
+# Ports of the part against revision 1.2, cycle by cycle, in the workload run
+# of the locked bench. A field that a valid qualifies counts only while that
+# valid is high. The dumps are large, so they are removed once compared.
+LP_PORTS_DIR = $(LP_DIR)/ports
+
+# $(call port_dump,FOLDER,SOURCE TREE)
+define port_dump
+	@rm -rf $(1) && mkdir -p $(1)
+	@cd $(1) && $(SIMULATE_VERILATOR) --binary --timing --trace -j $(TB_THREADS) -Wno-fatal --top-module tb_beamish_tph \
+		-Mdir obj -o Vtb $(abspath $(TB_CELLS)) $(2)/rtl/*.v $(CURDIR)/macros/*.v $(2)/tb/tph_ref_model.sv \
+		$(2)/tb/tb_beamish_tph.sv $(CURDIR)/checks/port_dump.sv > build.log 2>&1 || { tail -5 build.log; exit 1; }
+	@cd $(1) && ./obj/Vtb +test=workload +period_ns=1.0 > run.log 2>&1; \
+		test -s ports.vcd || { echo "port-compare: FAIL no dump in $(1)"; exit 1; }
+endef
+
+.PHONY: lp-port-compare lp-port-compare-negative
+lp-port-compare: rev1_2 lp $(TB_CELLS)
+	$(call port_dump,$(LP_PORTS_DIR)/rev1_2,$(abspath $(REV12_DIR)))
+	$(call port_dump,$(LP_PORTS_DIR)/lp,$(abspath $(LP_SRC)))
+	python3 checks/port_compare.py $(LP_PORTS_DIR)/rev1_2/ports.vcd $(LP_PORTS_DIR)/lp/ports.vcd \
+		| tee $(LP_PORTS_DIR)/compare.txt; status=$${PIPESTATUS[0]}; \
+	rm -f $(LP_PORTS_DIR)/lp/ports.vcd; exit $$status
+
+# The data port registers clocked a cycle early must fail where they count
+lp-port-compare-negative: lp-port-compare
+	@rm -rf $(LP_PORTS_DIR)/early && mkdir -p $(LP_PORTS_DIR)/early
+	@cp -r $(LP_SRC)/rtl $(LP_SRC)/tb $(LP_PORTS_DIR)/early/
+	@patch --quiet --batch -p1 -d $(LP_PORTS_DIR)/early < tests/faults/lp_send_gate_early.patch
+	$(call port_dump,$(LP_PORTS_DIR)/early/run,$(abspath $(LP_PORTS_DIR))/early)
+	@if python3 checks/port_compare.py $(LP_PORTS_DIR)/rev1_2/ports.vcd $(LP_PORTS_DIR)/early/run/ports.vcd \
+			> $(LP_PORTS_DIR)/early/compare.txt 2>&1; then \
+		echo "MISSED: data port registers clocked a cycle early passed the port comparison"; exit 1; \
+	elif grep -q "^port-compare: FAIL mesh_dat_data differs" $(LP_PORTS_DIR)/early/compare.txt; then \
+		echo "caught: $$(grep -m1 '^port-compare: FAIL mesh_dat_data' $(LP_PORTS_DIR)/early/compare.txt | sed 's/^port-compare: FAIL //')"; \
+	else echo "the early copy failed for another reason:"; tail -3 $(LP_PORTS_DIR)/early/compare.txt; exit 1; fi
+	@rm -f $(LP_PORTS_DIR)/rev1_2/ports.vcd $(LP_PORTS_DIR)/early/run/ports.vcd
