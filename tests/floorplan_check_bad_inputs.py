@@ -22,6 +22,10 @@ def move_pin(text):
     return re.sub(pattern, lambda m: f"{m.group(1)}{die[2] - 100} {m.group(3)}{m.group(4)}FE", text, count=1, flags=re.S)
 
 
+def widen_flops(text):
+    return re.sub(r" SDFHx1_ASAP7_75t_R ", " SDFHx4_ASAP7_75t_R ", text)
+
+
 def chain_synchronizer(lines, text):
     name = re.search(r"- (\S*u_\w*reset_sync\S*) DFF", text) or re.search(r"- (\S*_sync\S*) DFF", text)
     flop = name.group(1).replace("\\", "")
@@ -46,6 +50,7 @@ CASES = [
     ("macro rotated", rotate_macro, None, "macro orientation"),
     ("halo removed", drop_halo, None, "macro halos"),
     ("pin moved east", move_pin, None, "pin sides"),
+    ("flops widened", widen_flops, None, "utilization"),
     ("synchronizer in a chain", None, chain_synchronizer, "no synchronizer in a chain"),
     ("chains unbalanced", None, unbalance, "balanced chains"),
 ]
