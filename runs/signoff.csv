@@ -63,3 +63,20 @@ beamish_tph_1g2,setup_slack_ns,0.012048
 beamish_tph_1g2,synth_cells,49868
 beamish_tph_1g2,timed_endpoints,59738
 beamish_tph_1g2,wire_length_um,502872
+beamish_tph_lp,bench_line_rate_pct,99.98
+beamish_tph_lp,bench_line_rate_stash_disabled_pct,100
+beamish_tph_lp,bench_request_latency_cycles,9
+beamish_tph_lp,bench_request_latency_stash_disabled_cycles,9
+beamish_tph_lp,cell_area_um2,9162.68
+beamish_tph_lp,core_area_um2,23376.4
+beamish_tph_lp,die_area_um2,24765.6
+beamish_tph_lp,excepted_endpoints,4716
+beamish_tph_lp,exceptions,18
+beamish_tph_lp,hold_slack_ns,0.008179
+beamish_tph_lp,max_delays_ns,1
+beamish_tph_lp,period_ns,1
+beamish_tph_lp,power_mw,62.763
+beamish_tph_lp,setup_slack_ns,0.047485
+beamish_tph_lp,synth_cells,47444
+beamish_tph_lp,timed_endpoints,59801
+beamish_tph_lp,wire_length_um,493864
