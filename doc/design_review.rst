@@ -340,3 +340,79 @@ that answers it. A run that has not been made yet is marked open.
        CI passed on 3128724 in 917 s. In run r20, ``make signoff`` on four
        configurations took 7,438 s (6,089 s for three in run r18), and the
        four release runs 5,326 s more (run r20, ``runs/r20_release.rst``)
+
+Power-recovered part
+--------------------
+
+The power-recovered part, ``beamish_tph_lp``, gates every macro clock of the
+1.0 GHz part to its accesses and recovers power after routing
+(*Beamish-TPH specification*, section "Power recovery at 1.0 GHz"). Rows P1
+to P5 are the findings on its plan, and row L1 the finding on release 1.3
+that came with it, each with the run that answers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 32 23
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A gate held open changes no port, so its mutants survive the locked
+       bench and the lost saving goes unseen in CI.
+     - High
+     - An assertion in each wrapper that its gated clock rises only in a
+       cycle whose enable or ``scan_en`` is high, and the idle run, which
+       fails when a macro clock pin toggles, in CI.
+     - Run r21: the read gates held open fail all twelve bench runs as
+       sign-off runs them (``make lp-gate-open-negative``), and the idle run
+       with 10 of 24 pins toggling (``make lp-idle-gate-open-negative``),
+       both in CI. Sign-off's mutants on the part's RTL caught 30 of 30
+       in the general draw and 16 of 20 in control logic; the four
+       survivors are listed in the README.
+   * - P2
+     - A power goal in the part's own configuration could be raised by a
+       landing while ``signoff lock`` still passes.
+     - Medium
+     - The locked ``signoff/beamish_tph_lp.limits.toml`` holds the goal of
+       80 mW; the idle figures come from the project's own checks.
+     - ``signoff lock`` passes with 6 locked files, and the part's
+       ``goals`` check passes at 62.8 mW (run r21).
+   * - P3
+     - The enable paths lose 20 to 30 ps to the gate's early clock, which
+       ideal clocks at placement do not show.
+     - Low
+     - -30 ps of ideal latency on the gates' clock pins at placement, the
+       real slack measured after the tree, and an enable registered a cycle
+       earlier beside its gate as the fallback.
+     - Run r21, trial 3: the worst gate enable had +172.5 ps at placement
+       with the latency and +48.8 ps after the tree at SS, so no enable was
+       moved. The input register's gate, which the plan did not have,
+       missed by 30.6 ps in trial 1 and was taken out.
+   * - P4
+     - ``make signoff`` grows with a fifth configuration and the idle
+       analysis of two layouts.
+     - Low
+     - Plan about 10,000 s, and replace it with the measured figure.
+     - Open: the release run of 1.4 measures it.
+   * - P5
+     - The idle estimate counted the flops behind the existing gates as
+       clocked.
+     - Low
+     - The first trial measures the power by group at the workload and at
+       idle before the register gating is chosen.
+     - Run r21: revision 1.2 draws 77.8 mW at idle, 64.6 mW of it in the
+       macro clock pins and 7.2 mW in the 6,865 ungated flops; the 7,200 flops behind
+       the existing gates draw 2 uW (``runs/r21_lp_first_trial.rst``).
+   * - L1
+     - The 1.2 GHz part ends at 7.6% SLVT, most of it hold padding and
+       sizing after the tree, although its Vt plan gives SLVT only to cones
+       that LVT cannot close.
+     - Low
+     - Its layout is released and stays. The power-recovered part's hold
+       padding uses no SLVT cell.
+     - Run r20's sign-off table: 4,675 SLVT cells draw 0.99 mW of
+       106.9 mW (0.93%), 0.03 mW of it leakage at TT. Listed in the README.
+       Run r21: the power-recovered part ends at 0.3% SLVT.

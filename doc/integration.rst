@@ -430,3 +430,90 @@ What stays
   its netlist.
 - The updated kit, which the chip uses for its own extraction and timing
   around the block.
+
+Power-recovered part
+--------------------
+
+The power-recovered part, ``beamish_tph_lp``, drops into the 1.0 GHz part's
+slot beside each root port. It has revision 1.2's function and registers,
+runs at the 1.0 GHz part's clocks, and gates the clocks of its macros and of
+its wide registers to the cycles in which they are used. Its layout is its
+own from synthesis on, built on the updated kit in the outline of releases
+1.1 to 1.3. For the chip only the power changes.
+
+What changes for the chip
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+============================================ ============================= =============================
+Item                                         Revision 1.2 (metal ECO)      Power-recovered part
+============================================ ============================= =============================
+Power in sign-off's workload run, TT         89.3 mW (run r17)             62.8 mW (run r21)
+Power at idle, TT                            77.8 mW (run r21)             4.9 mW (run r21)
+Macro clock pins toggling at idle            24, in every cycle            none
+Static IR drop, worst rail                   0.41%                         0.30%
+Clock gates                                  90                            124
+============================================ ============================= =============================
+
+At idle (no TLP, APB idle, credits granted) the block draws mostly the
+macros' leakage and the clock of its few ungated flops, so eight blocks on
+the die draw about 40 mW where revision 1.2's drew over 600 mW. The grid,
+its M9 pins and the 2% per rail that the chip must leave the block are those
+of the 1.0 GHz part.
+
+The clock trees are the part's own, and its clock pin now feeds 124 clock
+gates, 24 of them beside the macros. Its clock check (``make
+lp-own-checks``, run r21, on the routed layout with extracted wires) gives:
+
+============ ====== =========================== =======
+Clock        Corner Insertion, first to last    Skew
+============ ====== =========================== =======
+``clk_core`` SS     303 to 355 ps, mean 315 ps  52 ps
+``clk_core`` TT     212 to 254 ps, mean 221 ps  42 ps
+``clk_core`` FF     160 to 197 ps, mean 170 ps  37 ps
+``clk_apb``  SS     148 to 149 ps, mean 149 ps  2 ps
+``clk_apb``  TT     106 to 107 ps, mean 106 ps  1 ps
+``clk_apb``  FF     82 to 83 ps, mean 82 ps     1 ps
+============ ====== =========================== =======
+
+The macro clock pins are clocked between 55 ps before and 53 ps after the
+register mean at SS (27 ps before to 31 ps after at FF), and the TLP port
+registers within 39 ps of it.
+
+Views
+~~~~~
+
+The views are the same set as revision 1.2's, built by the same steps from
+the part's own routed database into ``build/lp/handoff/``, and the chip must
+not mix them with another part's. In run r21 the views gave a fastest ``clk_core``
+clock-to-output of 382.9, 269.3 and 204.8 ps at SS, TT and FF, and, timed
+with the ports undriven:
+
+====== ============ ===========
+Corner Setup worst  Hold worst
+====== ============ ===========
+SS     +50.3 ps     +16.0 ps
+TT     +145.4 ps    +10.3 ps
+FF     +189.0 ps    +3.7 ps
+====== ============ ===========
+
+No spare cell is used, and the spare clusters follow the plan of release
+1.1.
+
+What stays
+~~~~~~~~~~
+
+- The outline (205.20 by 120.69 um), the pins, their edges, layers and
+  order, and the M9 supply straps, so the LEF is release 1.1's. Sign-off
+  compares the outline, pins, pin order and ports with release 1.1's layout.
+- The clocks, port delays and budgets of the 1.0 GHz part.
+- The function and the register map of revision 1.2, ``CTRL.stash_disable``
+  and its compatibility note included, and the ``ID`` value. Every output
+  is equal to revision 1.2's in every cycle in which it counts. Only
+  ``mesh_req_addr`` and ``mesh_req_opcode`` differ, and only while
+  ``mesh_req_valid`` is low (``make lp-port-compare``, the workload run).
+- The reset rules and the rules on the root port and the mesh stop.
+- The scan ports: 16 chains on ``scan_in`` and ``scan_out``, ``scan_en`` and
+  ``scan_mode`` tied low in functional use, and shift at 100 MHz with
+  4.0 ns port delays. ``scan_en`` opens every clock gate, so in shift every
+  macro and register is clocked in every cycle. The chains are stitched from
+  the part's own placement, so test patterns must come from its netlist.

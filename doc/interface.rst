@@ -475,3 +475,20 @@ Rules counted in ``clk_core`` cycles keep their counts, so they are shorter
 in time. For example, the mesh stop's drop after ``mesh_link_up`` falls
 must be complete within 26 cycles, which is 21.7 ns. The minimum reset
 length stays 40 ns, because the four ``clk_apb`` cycles govern.
+
+Power-recovered part
+--------------------
+
+The power-recovered part, ``beamish_tph_lp``, has exactly revision 1.2's
+ports, parameters and registers, ``CTRL.stash_disable`` and its
+compatibility note included, and every rule on this page holds for it
+unchanged, with the 1.0 GHz part's clocks and port delays. Every handshake
+and every field whose valid is high carries the same value in the same
+cycle as on revision 1.2, and every register reads and writes as there.
+``ID`` reads 0x5450_4801, as on the other parts. The block's wide registers
+now hold their last value in cycles without valid data, so
+``mesh_req_addr`` and ``mesh_req_opcode`` may carry another value than
+revision 1.2's while ``mesh_req_valid`` is low. Only the power differs
+otherwise: the macros and wide registers are clocked only in cycles with
+work for them.
+

@@ -203,11 +203,75 @@ found the base, the ECO and the metal ECO equal to release 1.2's
 clean-clone build (run r18): DEF and routed netlist equal, and 0 of 46 GDS
 layers changed (``runs/r20_release.rst``).
 
+Release 1.4 (in preparation)
+----------------------------
+
+Release 1.4 adds the power-recovered 1.0 GHz part, ``beamish_tph_lp``
+(*Beamish-TPH specification*, section "Power recovery at 1.0 GHz"). It has
+revision 1.2's function and register map and the 1.0 GHz part's clocks,
+outline, pins and pin order, so its abstract equals release 1.1's, and it is
+laid out anew from synthesis on the updated kit. A second RTL patch after
+revision 1.2's, ``eco/lp.patch``, which make applies to a copy, puts a clock
+gate on each of the 24 macro clock pins and ten gates in front of 5,398 wide
+registers. Its configuration, ``signoff/beamish_tph_lp.toml``, includes the
+locked limits of the part with the goal of at most 80 mW, and its flow is
+the 1.0 GHz part's with the changes that ``flow/settings_lp.tcl`` lists: the
+macro gates placed beside their pins as ICGx8DC, -30 ps of ideal latency on
+their clock pins at placement, hold padding without SLVT, and a power
+recovery stage after post-route repair.
+
+Run r21 measured revision 1.2 first: 89.3 mW in the workload run and
+77.8 mW at idle, 64.6 mW of each in the macro clock pins. The part's third
+trial gave SIGNOFF PASS in the working checkout at commit d382ce7: setup
++47.5 ps at SS, hold +8.2 ps at FF, 62.8 mW in the workload run, 4.9 mW at
+idle with no macro clock pin toggling, 0.30% IR drop, 9,163 um2 of cells
+and 0.3% SLVT. Every own check passed with its bad input caught, and
+``make rebuilt-same`` found the four released layouts unchanged under the
+new flow scripts (``runs/r21_lp_first_trial.rst``).
+
+The release run, a clean clone's ``make signoff`` on all five
+configurations and then ``signoff run --release`` on each, has not been
+made.
+
 Open items in detail
 --------------------
 
 The sign-off pending list, ``tb/pending``, is empty. The items below are
 open or weak.
+
+**Release 1.4.** The power-recovered part is signed off in the working
+checkout only (run r21). Its clean-clone release run, planned at about
+10,000 s for ``make signoff`` and 7,000 s for the five release runs, is the
+next step, and review row P4 stays open until it has been made.
+
+**Mutants of the power-recovered part.** Its mutants are drawn from the
+modules that its patch changes. Four of 20 in control logic survive (run
+r21): three tracker group compares stuck at 1, as on revision 1.2, and
+``slot_made`` stuck at 1 in the input buffer (``tph_in_buffer.v:345``),
+which holds the slot flag while a table request waits. The locked bench
+does not reach a case where that changes a port, and no extra bench was
+written for it.
+
+**Idle-cycle port values of the power-recovered part.** Its wide registers
+hold their last load in cycles without valid data, so ``mesh_req_addr`` and
+``mesh_req_opcode`` differ from revision 1.2's in 2,797 and 2,907 of the
+workload run's 27,143 cycles, each time with ``mesh_req_valid`` low (``make
+lp-port-compare``). Every output is equal wherever it counts. A chip that
+looks at those fields without their valid would see the difference.
+
+**Power recovery and macro clock timing of the power-recovered part.** The
+recovery stage changed 5,785 cells and saved 41.3 um2 but only 0.12 mW,
+since the macro clocks and register clocks set the power. The macro clock
+pins sit between -54.7 and +53.3 ps of the register mean at SS, against
+-10.4 to +30.1 ps in release 1.1; the taps are chosen through the gates on
+estimated wires. Sign-off's timing passes with them.
+
+**SLVT of the 1.2 GHz part.** The part ends at 7.6% SLVT, most of it hold
+padding and sizing after the tree, although its Vt plan gives SLVT only to
+cones that LVT cannot close. In its sign-off run (run r20) the 4,675 SLVT
+cells draw 0.99 mW of 106.9 mW (0.93%), 0.03 mW of it leakage at TT. Its
+layout is released and is not changed; the power-recovered part's hold
+padding uses no SLVT cell and it ends at 0.3%.
 
 **Margins of the 1.2 GHz part.** The part closes at +12.0 ps of setup at
 SS and +7.9 ps of hold at FF (run r19). Its worst setup paths are the

@@ -1045,6 +1045,137 @@ Latency and rate are judged in cycles, so the slightly slower bench clock
 changes neither. The runs on the RTL and on the netlists carry no delays, so
 timing is left to sign-off's analysis at 0.833 ns.
 
+Power recovery at 1.0 GHz
+-------------------------
+
+``beamish_tph_lp`` is the 1.0 GHz part with its clocks gated to the work at
+hand. It has revision 1.2's function and register map, runs at the 1.0 GHz
+part's clocks on the updated kit, and sits in the same outline with the same
+pins in the same order, so its abstract is release 1.1's. Everything from
+synthesis on is new. No cycle changes at any port, so the locked testbench
+runs on it unchanged at 1.0 ns and 10 ns.
+
+Without gates each of the 24 macro clock pins toggles in every cycle, and
+the macros' Liberty charges 1.345 pJ per edge and pin, whether the macro is
+read, written or idle. That is 64.6 mW at 1 GHz, most of the 89.3 mW that
+revision 1.2 draws in the workload run, and nearly all of it stays at idle.
+
+Macro clock gates
+~~~~~~~~~~~~~~~~~
+
+Each macro clock pin gets its own ``tph_clock_gate``, inside the macro's
+wrapper, enabled by the very signal that the macro samples at that edge. The
+macro therefore acts at exactly the same edges as before, and in a cycle
+without an access it keeps its read data, as it did. The ten register files
+are in ``tph_tracker`` and the four banks in ``tph_steer_table``.
+
+=========================== ======== ================ ==========================================
+Macros                      Pin      Gate             Enable
+=========================== ======== ================ ==========================================
+``data[0..7]``, ``u_be_rf`` ``rclk`` ``u_read_gate``  ``line_read_enable``, the data send's pick
+``data[0..7]``, ``u_be_rf`` ``wclk`` ``u_write_gate`` ``alloc_valid``
+``u_request_rf``            ``rclk`` ``u_read_gate``  ``request_read_enable``
+``u_request_rf``            ``wclk`` ``u_write_gate`` ``alloc_valid``
+``g_bank[0..3]``            ``clk``  ``u_gate``       ``lookup_hit[bank] | table_hit[bank]``
+=========================== ======== ================ ==========================================
+
+``scan_en`` drives every gate's test enable, so in shift the macros are
+clocked in every cycle as before. Each wrapper asserts that its gated clock
+rises only in a cycle whose enable or ``scan_en`` is high. A gate held open
+changes no port in any cycle, so the locked bench cannot see it otherwise,
+and the assertion is what fails. An enable that is still unknown before
+reset passes the assertion, so that the four-state reset check can run.
+
+Register gating
+~~~~~~~~~~~~~~~
+
+Wide registers that load in cycles without valid data, or that already had
+an enable, are clocked through gates of their own. In every case the
+register is read only in a cycle whose valid bit says it was loaded, so the
+ports see the same values in every valid cycle.
+
+================== ============================================== ===== =====================================
+Unit               Registers                                      Flops Enable
+================== ============================================== ===== =====================================
+``tph_in_buffer``  FIFO entry *i*, beat and control (four gates)  2,404 ``input_valid`` and write pointer *i*
+``tph_in_buffer``  released beat's data and header fields         591   ``head_valid``
+``tph_hdr_decode`` ``payload_data``                               512   ``beat_valid``
+``tph_hdr_decode`` TLP state taken at the first beat              135   ``start_tlp``
+``tph_realign``    ``tail``                                       512   ``payload_valid``
+``tph_realign``    line data, byte enables, address, next address 668   ``line_valid``
+``tph_dat_send``   ``mesh_dat_data``, ``mesh_dat_be``             576   ``sent_valid``
+================== ============================================== ===== =====================================
+
+``mesh_dat_data`` is a port register, and it stays exact in every cycle
+after the first read. The register files change their read data only in the
+cycle after a read, which is when ``sent_valid`` is high, so the gated
+register loads whenever its ungated form would have loaded a new value.
+
+The input register behind the TLP pins keeps its clock. Its gate would take
+``tlp_valid`` 650 ps into the cycle, and a gate ahead of 612 flops is clocked
+over 200 ps before them, so the first trial missed setup there by 30.6 ps.
+
+Layout
+~~~~~~
+
+Each macro gate is an ``ICGx8DC`` placed beside its macro's clock pin,
+outside the halo. It drives the 25 fF pin with no tree below it, and the
+ICGx1 that synthesis chose gave 390 to 490 ps edges there. The clock tree is
+built to the gates' clock pins, and each macro's gates hang on a buffer that
+taps the tree so that the macro pin is clocked with the registers that feed
+it, as the macros were in release 1.1.
+
+A gate's clock arrives before its macro's by the gate's delay and the gated
+net. With ideal clocks at placement that loss does not show, so the placed
+stages put a clock latency of -30 ps on the gates' clock pins. Hold repair
+uses no SLVT cell. After post-route repair a power-recovery stage makes
+cells smaller wherever 40 ps of setup slack remain at SS, with SLVT closed,
+routes the touched nets again and judges the result on extracted wires.
+
+Targets
+~~~~~~~
+
+=================================== ======================== ============= =========================================
+Figure                              Revision 1.2 (run r17)   Target        Measured by
+=================================== ======================== ============= =========================================
+Power in the workload run           89.3 mW                  at most 80 mW sign-off's ``power_mw``, locked goal
+Power at idle                       77.8 mW                  at most 15 mW ``make lp-idle``, the idle run's activity
+                                                                           at TT, sign-off's power corner
+Macro clock pins toggling at idle   24, in every cycle       none          ``make lp-idle``, on RTL and netlist
+Every limit of the 1.0 GHz part,    met                      met           the locked limits and the own checks
+SLVT at most 28%
+=================================== ======================== ============= =========================================
+
+The workload's figure follows from the macros' duty. In sign-off's workload
+run the tracker macros are written and read in 81.6% of the cycles (the run
+includes its resets, programming and drain), the request file is never read,
+and the four steering banks are enabled in 2.4 to 5.1% of the cycles. Gated,
+the 24 pins then draw about 42 mW of their 64.6 mW. The register gating
+takes about 3 mW more from the flops, and the part measured 62.8 mW.
+
+At idle no TLP arrives, the APB is idle and the credits are full. The macros
+then draw only their leakage (1.8 mW), and the rest is the clock of the
+flops that no gate covers and of the tree above the gates. Revision 1.2 drew
+77.8 mW there, 64.6 mW of it in the macro clock pins and 7.2 mW in its
+6,865 ungated flops.
+
+Idle stimulus
+~~~~~~~~~~~~~
+
+``checks/idle_tb.sv`` is the project's own testbench, not a run of the
+locked one. It applies both resets for 50 ns, waits for ``mesh_link_up``,
+grants 32 request credits on each target and 64 data credits, writes
+``CTRL`` and reads back ``CTRL``, ``STATUS`` and ``ID``, lets 200 cycles
+pass, and then runs 5,000 idle cycles at 1.0 ns with no TLP and the APB
+idle. A counter bound into each macro model counts the edges of its clock
+pins in that window. The run fails if any of the 24 pins toggles, if it does
+not find exactly 24, or if a mesh port shows a transfer or ``tlp_ready``
+falls during the window. The same run on the routed netlist writes the
+window's activity, which the router's power analysis reads at TT with the
+routed parasitics. Revision 1.2's layout is measured by the same script, so
+the two parts are compared on the same stimulus.
+
+
 Verification
 ------------
 

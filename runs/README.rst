@@ -42,6 +42,8 @@ r19    d4e6a39  1.2 GHz part, 16 layouts, +12.0 (5) 0        +7.9 (5)  0        
                 working tree ``--record``
 r20    3128724  clean ``make signoff``,   +12.0 (5) 0        +7.9 (5)  0        0        9,142 (5)   ``r20_release.rst``
                 release 1.3, all four
+r21    d382ce7  power-recovered part,     +47.5 (6) 0        +8.2 (6)  0        0        9,163 (6)   ``r21_lp_first_trial.rst``
+                3 layouts, ``--record``
 ====== ======== ========================= ========= ======== ========= ======== ======== =========== =====================================
 
 (1) OpenSTA on the unbuffered netlist; the synthesis estimate read 0 ps.
@@ -52,3 +54,5 @@ r20    3128724  clean ``make signoff``,   +12.0 (5) 0        +7.9 (5)  0        
 (4) Revision 1.2's (``beamish_tph-meco``); base and ECO as in r15 and r16.
 (5) The 1.2 GHz part's (``beamish_tph_1g2``), at 0.833 ns; the other
     three as in r17 and r18.
+(6) The power-recovered part's (``beamish_tph_lp``); the other four as in
+    r20.
