@@ -108,7 +108,7 @@ lp-idle: lp-gds lp-idle-rtl
 
 lp-idle-negative: lp-gate-open
 	$(MAKE) --no-print-directory idle-check-negative
-	@$(MAKE) --no-print-directory idle-power IDLE_OUT=meco > $(BUILD)/idle/meco_power.log 2>&1 \
+	@$(MAKE) --no-print-directory idle-power IDLE_OUT=meco IDLE_WORKLOAD_TABLE= > $(BUILD)/idle/meco_power.log 2>&1 \
 		|| { echo "idle power of revision 1.2 did not run"; tail -5 $(BUILD)/idle/meco_power.log; exit 1; }
 	@if ( $(call idle_power_within,$(BUILD)/idle/meco,$(LP_IDLE_POWER_MAX)) ) > $(BUILD)/idle/meco_limit.log 2>&1; then \
 		echo "MISSED: revision 1.2's layout passed the idle power limit"; exit 1; \
@@ -126,10 +126,12 @@ lp-idle-gate-open-negative: lp-gate-open
 
 # Before and after by group: revision 1.2's metal ECO and the part, each at
 # sign-off's workload and at idle, once both sign-off runs have written
-# their power tables
+# their power tables, and the power analysis and grouping against their bad
+# inputs
 .PHONY: lp-power-table
 lp-power-table:
 	$(MAKE) --no-print-directory idle-power IDLE_OUT=meco
+	$(MAKE) --no-print-directory idle-power-negative IDLE_OUT=meco
 	$(MAKE) --no-print-directory idle-power IDLE_OUT=lp IDLE_NETLIST=$(LP_NETLIST) \
 		IDLE_LAYOUT=$(LP_ROUTE_DIR)/beamish_tph.odb IDLE_SPEF=$(LP_ROUTE_DIR)/beamish_tph.spef \
 		IDLE_WORKLOAD_TABLE=$(BUILD)/signoff/beamish_tph_lp/power/instances.tsv \
