@@ -396,7 +396,9 @@ that came with it, each with the run that answers it.
        analysis of two layouts.
      - Low
      - Plan about 10,000 s, and replace it with the measured figure.
-     - Open: the release run of 1.4 measures it.
+     - Run r22: ``make signoff`` on a clean clone of commit 4154ec5 took
+       7,919 s for five configurations (7,438 s for four in run r20), and
+       the release runs took 1,071 s (power-recovered part), 1,072 s (base), 1,094 s (ECO), 1,019 s (metal ECO). The release run of ``beamish_tph_1g2`` is still open.
    * - P5
      - The idle estimate counted the flops behind the existing gates as
        clocked.

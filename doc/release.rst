@@ -203,8 +203,8 @@ found the base, the ECO and the metal ECO equal to release 1.2's
 clean-clone build (run r18): DEF and routed netlist equal, and 0 of 46 GDS
 layers changed (``runs/r20_release.rst``).
 
-Release 1.4 (in preparation)
-----------------------------
+Release 1.4
+-----------
 
 Release 1.4 adds the power-recovered 1.0 GHz part, ``beamish_tph_lp``
 (*Beamish-TPH specification*, section "Power recovery at 1.0 GHz"). It has
@@ -229,9 +229,15 @@ and 0.3% SLVT. Every own check passed with its bad input caught, and
 ``make rebuilt-same`` found the four released layouts unchanged under the
 new flow scripts (``runs/r21_lp_first_trial.rst``).
 
-The release run, a clean clone's ``make signoff`` on all five
-configurations and then ``signoff run --release`` on each, has not been
-made.
+Release 1.4 is commit 4154ec5. In run r22, a clean clone of it beside the
+locked limits ran ``make signoff`` (7,919 s), which gave SIGNOFF PASS on all
+five configurations. Every own check passed, each bad input was caught, and
+``record`` passed against runs r15, r17, r19 and r21. ``signoff run
+--release`` then passed on ``beamish_tph_lp``, ``beamish_tph``, ``beamish_tph-eco`` and ``beamish_tph-meco``, one after the other (1,071 s (power-recovered part), 1,072 s (base), 1,094 s (ECO), 1,019 s (metal ECO)). ``make
+rebuilt-same`` found the four earlier layouts equal to release 1.3's
+clean-clone build (run r20): DEF and routed netlist equal, and 0 of 46 GDS
+layers changed (``runs/r22_release.rst``). The release run of ``beamish_tph_1g2`` on the
+same commit was not made in that session.
 
 Open items in detail
 --------------------
@@ -239,10 +245,9 @@ Open items in detail
 The sign-off pending list, ``tb/pending``, is empty. The items below are
 open or weak.
 
-**Release 1.4.** The power-recovered part is signed off in the working
-checkout only (run r21). Its clean-clone release run, planned at about
-10,000 s for ``make signoff`` and 7,000 s for the five release runs, is the
-next step, and review row P4 stays open until it has been made.
+**Release 1.4.** ``make signoff`` on a clean clone of commit 4154ec5 took
+7,919 s (planned 10,000 s), and the release runs of ``beamish_tph_lp``, ``beamish_tph``, ``beamish_tph-eco`` and ``beamish_tph-meco`` passed
+(run r22). The release run of ``beamish_tph_1g2`` on the same commit is still to be made.
 
 **Mutants of the power-recovered part.** Its mutants are drawn from the
 modules that its patch changes. Four of 20 in control logic survive (run

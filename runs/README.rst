@@ -44,6 +44,8 @@ r20    3128724  clean ``make signoff``,   +12.0 (5) 0        +7.9 (5)  0        
                 release 1.3, all four
 r21    d382ce7  power-recovered part,     +47.5 (6) 0        +8.2 (6)  0        0        9,163 (6)   ``r21_lp_first_trial.rst``
                 3 layouts, ``--record``
+r22    4154ec5  clean ``make signoff``,   +47.5 (6) 0        +8.2 (6)  0        0        9,163 (6)   ``r22_release.rst``
+                release 1.4, all five
 ====== ======== ========================= ========= ======== ========= ======== ======== =========== =====================================
 
 (1) OpenSTA on the unbuffered netlist; the synthesis estimate read 0 ps.

@@ -207,6 +207,15 @@ DEF and the routed netlist equal and 0 of 46 GDS layers changed on all
 four, and its bad input (the ECO named as a rebuild of the base) failed on
 all three files.
 
+CI
+--
+
+``.ci/run`` on a clean clone of commit 8cddc98 with an empty HOME passed in
+1,192 s (19 min 52 s), against 1,031 s for CI on release 1.3. The part's
+function group (lock, design, bench, mutants and coverage) took 170 s, and
+its idle run on the RTL with the held-open negatives, one of them a bench
+run as sign-off judges it, came after it. No group moved out of CI.
+
 Not done
 --------
 
@@ -217,4 +226,5 @@ Not done
 - The macro clock pins sit up to about 55 ps from the register mean at SS,
   wider than release 1.1's macros; sign-off's timing passes with them.
 - The release run (a clean clone's ``make signoff`` on all five
-  configurations, then ``--release`` on each) was not made in this run.
+  configurations, then ``--release`` on each) was not made in this run;
+  run r22 (``r22_release.rst``) made it on commit 4154ec5.
