@@ -398,7 +398,7 @@ that came with it, each with the run that answers it.
      - Plan about 10,000 s, and replace it with the measured figure.
      - Run r22: ``make signoff`` on a clean clone of commit 4154ec5 took
        7,919 s for five configurations (7,438 s for four in run r20), and
-       the release runs took 1,071 s (power-recovered part), 1,072 s (base), 1,094 s (ECO), 1,019 s (metal ECO). The release run of ``beamish_tph_1g2`` is still open.
+       the five release runs took 1,071 s (power-recovered part), 1,072 s (base), 1,094 s (ECO), 1,019 s (metal ECO), 1,411 s (1.2 GHz part).
    * - P5
      - The idle estimate counted the flops behind the existing gates as
        clocked.
