@@ -56,6 +56,7 @@ lp-own-checks: lp-gds kit
 	$(LP_LAYOUT) spare-check spare-check-negative SPARE_DEF=$(LP_DEF) SPARE_CHAINS=$(LP_CHAINS) SPARE_WORK=$(LP_DIR)/spare_check
 	$(MAKE) --no-print-directory lp-handoff-check lp-handoff-check-negative
 	$(MAKE) --no-print-directory lp-idle
+	$(MAKE) --no-print-directory lp-gate-activity lp-gate-activity-negative
 	$(MAKE) --no-print-directory lp-port-compare-negative
 
 # The routed netlist against the part's synthesized netlist, in functional mode

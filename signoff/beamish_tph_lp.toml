@@ -68,6 +68,13 @@ start = "build/eco/route/beamish_tph.def"
 keep = ["outline", "pins", "pin_order", "ports"]
 reason = "the power-recovered part drops into the 1.0 GHz part's slot in each root port, so its die outline, pins, pin order and ports are release 1.1's; its cells, placement, clock tree and wiring are its own"
 
+# Table slots against a steady TH-set stream to one bank, with extra lines
+# placed around each access's tlp_ready drop
+[[extra_bench]]
+top = "slot_made_tb"
+files = ["macros/fakeram7_256x32.v", "macros/fakeregfile_128x64.v", "tests/slot_made_tb.sv"]
+plusargs = ["+test=slot_made"]
+
 # Mutants in the modules that the part's patch changes. The others are
 # revision 1.2's as they stand, and its configuration draws mutants from them.
 [[mutants.keep]]
