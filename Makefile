@@ -17,7 +17,9 @@ include tools/tools.mk
 -include eco/lp.mk
 -include flow/1g2.mk
 -include flow/lp.mk
+-include flow/compact.mk
 -include checks/idle.mk
+-include checks/gate_activity.mk
 -include flow/handoff.mk
 -include flow/probe.mk
 
@@ -26,8 +28,8 @@ clean:
 
 # Landing check, as .ci/run calls it
 SIGNOFF_CONFIG := signoff/beamish_tph.toml
-.PHONY: ci ci-function ci-function-1-2 ci-function-1g2 ci-function-lp ci-idle-lp ci-early
-ci: ci-function ci-function-1-2 ci-function-1g2 ci-function-lp ci-idle-lp place equiv ci-early floorplan-check
+.PHONY: ci ci-function ci-function-1-2 ci-function-1g2 ci-function-lp ci-idle-lp ci-compact ci-early
+ci: ci-function ci-function-1-2 ci-function-1g2 ci-function-lp ci-idle-lp ci-compact place equiv ci-early floorplan-check
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/function
@@ -48,27 +50,36 @@ ci-function-1g2: rev1_2 kit
 ci-function-lp: lp kit
 	signoff run signoff/beamish_tph_lp.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/function_lp
 
-# Its idle run on the RTL, and the negative cases that need no layout
+# Its idle run on the RTL, and the negative cases that need no layout; its
+# gate-activity run with the tracker faults
 ci-idle-lp: lp-idle-rtl
 	@$(MAKE) --no-print-directory lp-idle-gate-open-negative
 	@$(MAKE) --no-print-directory lp-gate-open-negative
+	@$(MAKE) --no-print-directory lp-gate-activity lp-gate-activity-negative
+
+# The compact part's lock. Its RTL, bench and extra bench are the
+# power-recovered part's, which the groups above run.
+ci-compact: kit
+	signoff run signoff/beamish_tph_compact.toml --only lock --out $(BUILD)/ci/compact
 
 ci-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/beamish_tph.def --out $(BUILD)/ci/early
 
 # Sign-off: every level from a clean checkout to GDS, the kit-update ECO
 # after the base, revision 1.2's metal change after that, the 1.2 GHz part,
-# the power-recovered part, our own checks, the sign-off command on each, one
-# after another, and the power of revision 1.2 and the part by group
+# the power-recovered part and its compact layout, our own checks, the
+# sign-off command on each, one after another, and the power of revision 1.2
+# and the power-recovered part by group
 .PHONY: signoff own-checks eco-own-checks eco-equiv eco-equiv-negative meco-own-checks meco-equiv meco-equiv-negative
-signoff: gds eco-gds eco-synth meco-gds rev1_2-synth 1g2-gds lp-gds own-checks eco-own-checks meco-own-checks 1g2-own-checks \
-		lp-own-checks
+signoff: gds eco-gds eco-synth meco-gds rev1_2-synth 1g2-gds lp-gds compact-gds own-checks eco-own-checks meco-own-checks \
+		1g2-own-checks lp-own-checks compact-own-checks
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -D variant=eco || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -D variant=meco || status=1; \
 	signoff run signoff/beamish_tph_1g2.toml || status=1; \
 	signoff run signoff/beamish_tph_lp.toml || status=1; \
+	signoff run signoff/beamish_tph_compact.toml || status=1; \
 	$(MAKE) --no-print-directory lp-power-table || status=1; \
 	exit $$status
 

@@ -94,12 +94,13 @@ spare-check-negative: $(SPARE_DEF)
 # Macros of the ECO against the base
 MACRO_BASE ?= $(BUILD)/route/beamish_tph.def
 MACRO_DEF ?= $(ECO_DIR)/beamish_tph.def
+MACRO_OPTIONS ?=
 macro-check: $(MACRO_BASE) $(MACRO_DEF)
-	python3 checks/macro_check.py --base $(MACRO_BASE) --def $(MACRO_DEF) --lef $(LAYOUT_LEFS)
+	python3 checks/macro_check.py --base $(MACRO_BASE) --def $(MACRO_DEF) --lef $(LAYOUT_LEFS) $(MACRO_OPTIONS)
 
 # A macro moved by one site must fail
 macro-check-negative: $(MACRO_BASE) $(MACRO_DEF)
-	python3 tests/macro_check_bad_inputs.py --base $(MACRO_BASE) --def $(MACRO_DEF) --lef $(LAYOUT_LEFS) \
+	python3 tests/macro_check_bad_inputs.py --base $(MACRO_BASE) --def $(MACRO_DEF) --lef $(LAYOUT_LEFS) $(MACRO_OPTIONS) \
 		--work $(BUILD)/macro_check/bad_inputs
 
 # Spares of the metal ECO against the kit-update layout and the change list
@@ -150,7 +151,7 @@ $(MECO_PICTURE): $(MECO_DIR)/beamish_tph.def $(MECO_CHANGES) flow/picture_spares
 # clone's): the DEF and the routed netlist byte for byte, and the GDS layer by
 # layer, since the GDS writer stamps the write time into the file.
 REFERENCE ?=
-RELEASED_FOLDERS := route eco/route meco/route 1g2/route
+RELEASED_FOLDERS := route eco/route meco/route 1g2/route lp/route
 REBUILT_DIR ?= $(BUILD)/rebuilt
 
 .PHONY: rebuilt-same rebuilt-same-negative

@@ -12,7 +12,8 @@ from collections import defaultdict
 UTILIZATION_PCT = 53.0
 # The outline is sized for 53% on the scan-inserted netlist. Placement-stage
 # repair and the scan_en tree add cells, so the placed design may read up to
-# 5 points above that and 2 below.
+# 5 points above that and 2 below. A part in another outline gives its own
+# target and margins on the command line.
 UTILIZATION_BELOW = 2.0
 UTILIZATION_ABOVE = 5.0
 ASPECT = 1.7
@@ -167,7 +168,16 @@ def main():
     parser.add_argument("--flow", default="flow")
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7"))
+    parser.add_argument("--utilization", type=float, default=UTILIZATION_PCT,
+                        help=f"placement utilization target in percent (default {UTILIZATION_PCT})")
+    parser.add_argument("--utilization-below", type=float, default=UTILIZATION_BELOW,
+                        help=f"points allowed under the target (default {UTILIZATION_BELOW})")
+    parser.add_argument("--utilization-above", type=float, default=UTILIZATION_ABOVE,
+                        help=f"points allowed over the target (default {UTILIZATION_ABOVE})")
     args = parser.parse_args()
+    if not 0 < args.utilization < 100 or args.utilization_below < 0 or args.utilization_above < 0:
+        parser.error("the utilization target must lie between 0 and 100 and its margins must not be negative")
+    target, below, above = args.utilization, args.utilization_below, args.utilization_above
 
     report = Report()
     lef_dir = os.path.join(args.platform, "lef")
@@ -210,11 +220,11 @@ def main():
     utilization = 100.0 * used / core_area
     if args.routed and not unknown:
         print(f"NOTE utilization: {utilization:.1f}% of {core_area:.0f} um2 without fill, "
-              f"not judged (the target of {UTILIZATION_PCT}% is the placement's)")
+              f"not judged (the target of {target}% is the placement's)")
     else:
         report.check("utilization",
-                     not unknown and UTILIZATION_PCT - UTILIZATION_BELOW <= utilization <= UTILIZATION_PCT + UTILIZATION_ABOVE,
-                     f"{utilization:.1f}% of {core_area:.0f} um2 (target {UTILIZATION_PCT} -{UTILIZATION_BELOW} +{UTILIZATION_ABOVE})"
+                     not unknown and target - below <= utilization <= target + above,
+                     f"{utilization:.1f}% of {core_area:.0f} um2 (target {target} -{below} +{above})"
                      + (f", masters without a size: {sorted(unknown)}" if unknown else ""))
 
     # Macros

@@ -16,6 +16,9 @@ def main():
     parser.add_argument("--base", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", help="every LEF of the layout; macros are then the CLASS BLOCK masters")
+    parser.add_argument("--arrangement", action="store_true",
+                        help="a layout in another outline: each macro keeps its row, its offset from the first "
+                             "macro of its master along the row, its orientation and status")
     args = parser.parse_args()
     report = Report()
 
@@ -67,14 +70,37 @@ def main():
             return status
         return f"({x / units:.3f}, {y / units:.3f}) {orient} {status}"
 
-    moved = [f"{n} {where(macros['base'][n])} to {where(macros['layout'][n])}"
-             for n in sorted(set(macros["base"]) & set(macros["layout"]))
-             if macros["base"][n][1:] != macros["layout"][n][1:]]
+    # In another outline a macro's place is its row among the rows of its
+    # master, counted from the south, and its offset from the west-most macro
+    # of that master
+    def arranged(components):
+        placed = {n: c for n, c in components.items() if c[2] is not None}
+        result = {}
+        for master in {c[0] for c in placed.values()}:
+            group = {n: c for n, c in placed.items() if c[0] == master}
+            rows = sorted({c[3] for c in group.values()})
+            west = min(c[2] for c in group.values())
+            for name, (master, status, x, y, orient) in group.items():
+                result[name] = (master, status, x - west, rows.index(y), orient)
+        return result
+
+    if args.arrangement:
+        seen = {label: arranged(m) for label, m in macros.items()}
+
+        def where(component):
+            master, status, offset, row, orient = component
+            return f"row {row}, {offset / units:.3f} um from the first, {orient} {status}"
+    else:
+        seen = macros
+    moved = [f"{n} {where(seen['base'][n])} to {where(seen['layout'][n])}"
+             for n in sorted(set(seen["base"]) & set(seen["layout"]))
+             if seen["base"][n][1:] != seen["layout"][n][1:]]
     unplaced = [n for n, c in macros["base"].items() if c[2] is None]
     statuses = sorted({c[1] for c in macros["base"].values()})
     report.check("macro placement", not moved and not unplaced,
                  f"moved {few(moved, 2)}" if moved else f"unplaced in the base {few(unplaced)}" if unplaced else
-                 f"{len(macros['base'])} at the same location, orientation and status ({', '.join(statuses)})")
+                 f"{len(macros['base'])} at the same "
+                 f"{'row, offset' if args.arrangement else 'location'}, orientation and status ({', '.join(statuses)})")
 
     if report.failed:
         print(f"macro-check: FAIL {len(report.failed)} of {report.count} checks ({few(report.failed, 4)})")

@@ -43,10 +43,10 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Outline at 53% utilization, aspect 1.7
+# Outline at the part's utilization, aspect 1.7
 # The core sits 2.16 um (8 rows, 45 M4 tracks) inside the die, and is sized
 # in whole rows and in steps of 8 sites.
-set utilization 0.53
+set utilization $::setting(outline_utilization)
 set aspect 1.7
 set margin 2.16
 set row_height 0.27
@@ -88,7 +88,7 @@ set frozen_utilization [expr {($cell_area + $macro_area + $taps * $tap_area) / $
 puts [format "outline: frozen die %.3f x %.3f um, core %.3f x %.3f um, aspect %.3f, utilization %.1f%%" \
     $die_width $die_height $core_width $core_height [expr {$die_width / $die_height}] [expr {100 * $frozen_utilization}]]
 if {abs($frozen_utilization - $utilization) > 0.03} {
-    fail [format "the netlist fills %.1f%% of the frozen core, outside 53%% +- 3" [expr {100 * $frozen_utilization}]]
+    fail [format "the netlist fills %.1f%% of the frozen core, outside %.0f%% +- 3" [expr {100 * $frozen_utilization}] [expr {100 * $utilization}]]
 }
 
 initialize_floorplan \

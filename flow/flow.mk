@@ -31,8 +31,9 @@ outline:
 FLOW_SETTINGS ?=
 export FLOW_SETTINGS
 STAGE_SCRIPTS := flow/platform.tcl flow/settings.tcl $(FLOW_SETTINGS) flow/checks.tcl flow/scan.tcl flow/macro_gates.tcl tools/tools.mk
+SPARE_PLAN ?= flow/spare_plan.txt
 STAGE_ENV = OUT=$(PLACE_DIR) NETLIST=$(SYN_DIR)/beamish_tph.v SDC=$(PLACE_SDC) \
-	THREADS=$(PLACE_THREADS) OUTLINE=$(PLACE_OUTLINE)
+	THREADS=$(PLACE_THREADS) OUTLINE=$(PLACE_OUTLINE) SPARE_PLAN=$(SPARE_PLAN)
 
 # $(call stage,NAME,SCRIPT,INPUTS)
 define stage
@@ -56,7 +57,7 @@ $(eval $(call stage,2_pins,pins,$(PLACE_DIR)/2_macros.odb))
 $(eval $(call stage,2_pdn,pdn,$(PLACE_DIR)/2_pins.odb))
 $(eval $(call stage,3_scan_swap,scan_swap,$(PLACE_DIR)/2_pdn.odb))
 $(eval $(call stage,3_gpl,global_place,$(PLACE_DIR)/3_scan_swap.odb))
-$(eval $(call stage,3_spares,spares,$(PLACE_DIR)/3_gpl.odb flow/spare_plan.txt))
+$(eval $(call stage,3_spares,spares,$(PLACE_DIR)/3_gpl.odb $(SPARE_PLAN)))
 $(eval $(call stage,3_stitch,scan_stitch,$(PLACE_DIR)/3_spares.odb))
 $(eval $(call stage,3_place,place,$(PLACE_DIR)/3_stitch.odb))
 
@@ -79,12 +80,16 @@ place-times:
 	@cat $(PLACE_DIR)/3_place_summary.txt
 
 # Floorplan and scan targets on the placed design
+# FLOORPLAN_OPTIONS gives a part's utilization target, and FLOORPLAN_BAD_OPTIONS
+# further bad inputs
+FLOORPLAN_OPTIONS ?=
+FLOORPLAN_BAD_OPTIONS ?=
 floorplan-check: place
-	python3 checks/floorplan_check.py --def $(PLACE_DIR)/beamish_tph.def --chains $(PLACE_DIR)/scan_chains.txt
+	python3 checks/floorplan_check.py --def $(PLACE_DIR)/beamish_tph.def --chains $(PLACE_DIR)/scan_chains.txt $(FLOORPLAN_OPTIONS)
 
 floorplan-check-negative: place
 	python3 tests/floorplan_check_bad_inputs.py --def $(PLACE_DIR)/beamish_tph.def --chains $(PLACE_DIR)/scan_chains.txt \
-		--work $(PLACE_DIR)/bad_inputs
+		--work $(PLACE_DIR)/bad_inputs $(FLOORPLAN_OPTIONS) $(FLOORPLAN_BAD_OPTIONS)
 
 # The flow's own stops, each fed one spoiled input
 flow-checks-negative: $(PLACE_DIR)/3_scan_swap.odb

@@ -18,9 +18,9 @@ check_endpoints $out/3_gpl_check_setup.log 1
 check_macros
 check_supplies floorplan
 
-# The core is 53% full, so a target density of 0.6 spreads the cells over
-# most of the free rows and keeps room for repair and the tree.
-global_placement -timing_driven -routability_driven -skip_io -density 0.60
+# The 1.0 GHz core is 53% full, so a target density of 0.6 spreads the cells
+# over most of the free rows and keeps room for repair and the tree.
+global_placement -timing_driven -routability_driven -skip_io -density $::setting(placement_density)
 
 # Port registers at their pins
 # A TLP input that only feeds flops has them moved beside its pin, and so has

@@ -2,6 +2,12 @@
 
 set flow_dir [file dirname [info script]]
 source $flow_dir/checks.tcl
+source $flow_dir/settings.tcl
+if {[info exists ::env(FLOW_SETTINGS)]} {
+    foreach settings_file $::env(FLOW_SETTINGS) {
+        source $settings_file
+    }
+}
 set out $::env(OUT)
 set_thread_count $::env(THREADS)
 
@@ -59,6 +65,25 @@ set tracker_height [expr {double([[[lindex $data 0] getMaster] getHeight]) / $db
 set pitch [expr {0.432 * ceil(($macro_width + $channel) / 0.432)}]
 set row_width [expr {4 * $pitch + $macro_width}]
 set tracker_x0 [expr {$site * round(($core_x0 + $core_x1 - $row_width) / 2 / $site)}]
+
+# Steering-bank row extent, needed first where the tracker must clear it
+set bank_width [expr {double([[[lindex $banks 0] getMaster] getWidth]) / $dbu}]
+set bank_height [expr {double([[[lindex $banks 0] getMaster] getHeight]) / $dbu}]
+set bank_pitch [expr {$site * ceil(($bank_width + $channel) / $site)}]
+set bank_x0 [expr {$site * ceil(($core_x0 + $channel) / $site)}]
+set bank_x1 [expr {$bank_x0 + 3 * $bank_pitch + $bank_width}]
+
+# In a small core the centred rows reach the bank row. They then move east
+# in whole 0.432 um steps, which keeps every column on the same M5 offset.
+if {$::setting(tracker_bank_gap) ne ""} {
+    set steps 0
+    while {$tracker_x0 - $bank_x1 < $::setting(tracker_bank_gap) - 1e-6} {
+        set tracker_x0 [expr {$tracker_x0 + 0.432}]
+        incr steps
+    }
+    puts [format "macros: tracker rows moved east %d steps of 0.432 um, %.3f um clear of the steering banks" \
+        $steps [expr {$tracker_x0 - $bank_x1}]]
+}
 set north_y [expr {$m4_pitch * floor(($core_y1 - $tracker_height) / $m4_pitch)}]
 set south_y [expr {$m4_pitch * ceil($core_y0 / $m4_pitch)}]
 set north_row [concat [lrange $data 4 7] $requests]
@@ -74,12 +99,7 @@ set tracker_x1 [expr {$tracker_x0 + $row_width}]
 # A row at the north edge, west of the tracker. Each stays R0, so that its
 # pins face west toward the decode stage into its own channel, the west-most
 # one against the core edge. The row must end clear of the tracker.
-set bank_width [expr {double([[[lindex $banks 0] getMaster] getWidth]) / $dbu}]
-set bank_height [expr {double([[[lindex $banks 0] getMaster] getHeight]) / $dbu}]
-set bank_pitch [expr {$site * ceil(($bank_width + $channel) / $site)}]
 set bank_y [expr {$m4_pitch * floor(($core_y1 - $bank_height) / $m4_pitch)}]
-set bank_x0 [expr {$site * ceil(($core_x0 + $channel) / $site)}]
-set bank_x1 [expr {$bank_x0 + 3 * $bank_pitch + $bank_width}]
 if {$bank_x1 > $tracker_x0 - 2.0} {
     fail [format "the steering banks end at x %.2f um, into the tracker at %.2f um" $bank_x1 $tracker_x0]
 }

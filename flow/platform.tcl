@@ -46,6 +46,8 @@ proc pad_cells {} {
 
 # Settings
 source [file join [file dirname [info script]] settings.tcl]
-if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
-    source $::env(FLOW_SETTINGS)
+if {[info exists ::env(FLOW_SETTINGS)]} {
+    foreach settings_file $::env(FLOW_SETTINGS) {
+        source $settings_file
+    }
 }

@@ -1,8 +1,18 @@
 # Layout settings that differ between parts, with the 1.0 GHz part's values.
-# A part's own file, named by FLOW_SETTINGS, is read after this and changes
-# some of them.
+# A part's own files, named in order by FLOW_SETTINGS, are read after this and
+# change some of them.
+
+# Floorplan
+# Utilization that the outline is sized for, on the scan-inserted netlist
+set ::setting(outline_utilization) 0.53
+# Tracker rows moved east in whole 0.432 um steps, from the centre of the
+# core, until they stand this far in um from the steering banks; empty keeps
+# them centred and stops the floorplan on a gap under 2 um
+set ::setting(tracker_bank_gap) ""
 
 # Global placement
+# Target density
+set ::setting(placement_density) 0.60
 # Port registers of the TLP bus moved onto their pins
 set ::setting(port_registers_at_pins) 0
 

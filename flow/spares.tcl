@@ -13,7 +13,7 @@ set dbu [$block getDbUnitsPerMicron]
 # Plan
 set kinds {}
 set plan {}
-set plan_file [open $flow_dir/spare_plan.txt]
+set plan_file [open $::env(SPARE_PLAN)]
 foreach line [split [read $plan_file] \n] {
     set line [string trim $line]
     if {$line eq "" || [string index $line 0] eq "#"} {

@@ -61,12 +61,41 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--chains", required=True)
     parser.add_argument("--work", required=True)
+    parser.add_argument("--utilization", help="the check's target, passed on to every run")
+    parser.add_argument("--utilization-below", help="the check's margin under the target, passed on")
+    parser.add_argument("--utilization-above", help="the check's margin over the target, passed on")
+    parser.add_argument("--sparse-def",
+                        help="a placement of the same netlist in a larger outline, which must fail utilization")
+    parser.add_argument("--sparse-chains", help="its chain list (default: --chains)")
     args = parser.parse_args()
+    target = []
+    for option in ("utilization", "utilization_below", "utilization_above"):
+        if getattr(args, option) is not None:
+            target += ["--" + option.replace("_", "-"), getattr(args, option)]
     os.makedirs(args.work, exist_ok=True)
     with open(args.def_file) as stream:
         text = stream.read()
     with open(args.chains) as stream:
         lines = stream.readlines()
+
+    def check(def_file, chains):
+        return subprocess.run([sys.executable, "checks/floorplan_check.py", "--def", def_file, "--chains", chains]
+                              + target, capture_output=True, text=True)
+
+    # A spoiled copy only shows something if the placement as it is passes.
+    clean = check(args.def_file, args.chains)
+    if clean.returncode != 0:
+        failed = [line for line in clean.stdout.splitlines() if line.startswith("FAIL")]
+        print(f"ERROR the placement as it is fails the check (exit {clean.returncode}): "
+              + ("; ".join(failed) if failed else clean.stderr.strip()[-300:]))
+        return 1
+
+    def judge(name, def_file, chains, expected):
+        result = check(def_file, chains)
+        caught = result.returncode != 0 and f"FAIL {expected}:" in result.stdout
+        print(f"{'caught' if caught else 'MISSED'} {name}: exit {result.returncode}, "
+              f"{'FAIL ' + expected if caught else 'no FAIL ' + expected}")
+        return not caught
 
     missed = 0
     for name, spoil_def, spoil_chains, expected in CASES:
@@ -86,13 +115,14 @@ def main():
             chains = stem + ".txt"
             with open(chains, "w") as stream:
                 stream.writelines(spoil_chains(lines, text))
-        result = subprocess.run([sys.executable, "checks/floorplan_check.py", "--def", def_file, "--chains", chains],
-                                capture_output=True, text=True)
-        caught = result.returncode != 0 and f"FAIL {expected}:" in result.stdout
-        print(f"{'caught' if caught else 'MISSED'} {name}: exit {result.returncode}, "
-              f"{'FAIL ' + expected if caught else 'no FAIL ' + expected}")
-        missed += not caught
-    print(f"bad inputs: {len(CASES) - missed} of {len(CASES)} caught")
+        missed += judge(name, def_file, chains, expected)
+    count = len(CASES)
+
+    # The outline sized for another target, taken as it is
+    if args.sparse_def:
+        missed += judge("placement in a larger outline", args.sparse_def, args.sparse_chains or args.chains, "utilization")
+        count += 1
+    print(f"bad inputs: {count - missed} of {count} caught")
     return 1 if missed else 0
 
 

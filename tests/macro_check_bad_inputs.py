@@ -10,10 +10,12 @@ import sys
 CHECK = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "checks", "macro_check.py")
 
 
-def run_check(base, def_file, lefs):
+def run_check(base, def_file, lefs, arrangement=False):
     command = [sys.executable, CHECK, "--base", base, "--def", def_file]
     if lefs:
         command += ["--lef", *lefs]
+    if arrangement:
+        command.append("--arrangement")
     return subprocess.run(command, capture_output=True, text=True)
 
 
@@ -23,11 +25,12 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+")
     parser.add_argument("--work", required=True)
+    parser.add_argument("--arrangement", action="store_true", help="passed on to the check")
     args = parser.parse_args()
     os.makedirs(args.work, exist_ok=True)
 
     # Unspoiled
-    result = run_check(args.base, args.def_file, args.lef)
+    result = run_check(args.base, args.def_file, args.lef, args.arrangement)
     clean = result.returncode == 0 and "macro-check: PASS" in result.stdout
     print(f"{'passed' if clean else 'FAILED'} unspoiled: exit {result.returncode}")
     if not clean:
@@ -46,7 +49,7 @@ def main():
         def_file = os.path.join(args.work, "macro_moved.def")
         with open(def_file, "w") as stream:
             stream.write(spoiled)
-        result = run_check(args.base, def_file, args.lef)
+        result = run_check(args.base, def_file, args.lef, args.arrangement)
         found = [line for line in result.stdout.splitlines() if line.startswith("FAIL macro placement:")]
         caught = result.returncode == 1 and bool(found)
         print(f"{'caught' if caught else 'MISSED'} macro moved one site ({site} units): exit {result.returncode}, "
