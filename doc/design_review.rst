@@ -418,3 +418,72 @@ that came with it, each with the run that answers it.
      - Run r20's sign-off table: 4,675 SLVT cells draw 0.99 mW of
        106.9 mW (0.93%), 0.03 mW of it leakage at TT. Listed in the README.
        Run r21: the power-recovered part ends at 0.3% SLVT.
+
+Compact part
+------------
+
+The compact part, ``beamish_tph_compact``, lays the power-recovered part's
+netlist out again in an outline sized for 65% utilization
+(*Beamish-TPH specification*, section "Compact part at 1.0 GHz"). Rows C1 to
+C5 of this section are the findings on its plan, each with the run that
+answers it. They are not the rows of the same names under revision 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 32 23
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Centred in the smaller core, the tracker rows run into the
+       steering-bank row, and an outline rounded to the nearest row and
+       track misses the die-area goal.
+     - High
+     - The rows move east by whole 0.432 um steps until they stand 2 um
+       clear of the banks, and the outline is computed and snapped down.
+     - Run r23: the macro stage moved the rows 3 steps, 2.062 um clear of
+       the banks. The outline script gave 187.92 x 110.43 um (20,752 um2),
+       and sign-off's ``die_area_um2`` goal passes. At the first placement
+       the worst paths into the steering banks (lookup and APB slot) had
+       +311.8 ps or more and those into the tracker macros (allocation)
+       +157.5 ps or more (``make compact-macro-paths``).
+   * - C2
+     - The band between the tracker rows is set by the outline's height, so
+       a density taken from the map cannot size it.
+     - Medium
+     - The band's density is measured on the power-recovered part and given
+       its own figure, and the placement density is chosen so that part of
+       its logic can move toward the rows' ends.
+     - Run r23: the band held 55.7% of its free area in the power-recovered
+       placement, 1.18 times the mean, and 66.7% in the compact placement
+       against a mean of 60.3%. Global route at placement ends with no
+       overflow, the tightest gcell at 127% at the south edge by the
+       tracker's east end and 0.7% of the die above 100%.
+   * - C3
+     - The idle run cannot see the three group-compare mutants.
+     - Medium
+     - A gate-activity run of the project's own: one TLP of eight lines,
+       every clock gate's output counted, and a failure on any edge at a
+       gate of a group without an event in that cycle.
+     - ``make lp-gate-activity lp-gate-activity-negative``, in CI: passes
+       on the power-recovered RTL and fails with each of mutants 90, 94
+       and 103 applied, on groups 13, 14 and 11.
+   * - C4
+     - An extra bench does not count in sign-off's mutants check at a
+       release.
+     - Low
+     - The records say which run caught ``slot_made``.
+     - ``tests/slot_made_tb.sv`` as an extra bench of the power-recovered
+       and compact configurations: sign-off's mutants check outside a
+       release caught mutant 105 with it (17 of 20 in control logic), and
+       the release runs still show the locked bench's 16 of 20.
+   * - C5
+     - CI and ``make signoff`` grow with a sixth configuration and the new
+       runs.
+     - Low
+     - Measure CI with the additions, and run ``make signoff`` and the
+       compact part's release run in one session.
+     - The CI time and the release run's times are in run r24.

@@ -492,3 +492,13 @@ revision 1.2's while ``mesh_req_valid`` is low. Only the power differs
 otherwise: the macros and wide registers are clocked only in cycles with
 work for them.
 
+
+Compact part
+------------
+
+The compact part, ``beamish_tph_compact``, is the power-recovered part's
+netlist in a smaller outline. Its ports, parameters, registers, ``ID`` value
+and cycle behaviour are the power-recovered part's, so everything said above
+for that part holds for it unchanged, with the 1.0 GHz part's clocks and
+port delays. Only the outline and the positions of the pins along each edge
+differ, and those belong to *Beamish-TPH integration notes*.

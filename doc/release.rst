@@ -238,6 +238,36 @@ rebuilt-same`` found the four earlier layouts equal to release 1.3's
 clean-clone build (run r20): DEF and routed netlist equal, and 0 of 46 GDS
 layers changed (``runs/r22_release.rst``).
 
+Release 1.5
+-----------
+
+Release 1.5 adds the compact 1.0 GHz part, ``beamish_tph_compact``
+(*Beamish-TPH specification*, section "Compact part at 1.0 GHz"). It is the
+power-recovered part's synthesized netlist laid out again in a die of
+187.92 x 110.43 um, 20,752 um2 against 24,766 um2, with release 1.1's ports
+and the same order of pins along each edge. Its configuration,
+``signoff/beamish_tph_compact.toml``, includes the locked limits with the
+die-area goal of at most 20,800 um2 and keeps ``ports`` and ``pin_order``
+of the ECO's routed layout. Its flow is the power-recovered part's with the
+changes that ``flow/settings_compact.tcl`` lists: the outline computed by
+``flow/compact_outline.py``, the tracker rows moved three 0.432 um steps
+east, a placement density of 0.66 from the region map, a spare plan of 44
+clusters, and no power-recovery stage.
+
+Run r23 gave SIGNOFF PASS in the working checkout on trial 6 of six:
+setup +30.1 ps at SS, hold +13.7 ps at FF, 62.9 mW, 4.96 mW at idle, 0.45%
+IR drop, 9,247 um2 of cells and 0.4% SLVT. Every own check passed with its
+bad input caught, and ``make rebuilt-same`` found the five released layouts
+unchanged under the new flow scripts (``runs/r23_compact_first_trial.rst``).
+The release run on a clean clone has not been made yet.
+
+The release also answers the power-recovered part's surviving mutants. The
+three tracker group compares get a gate-activity run of the project's own
+(``checks/gate_activity_tb.sv``), which fails with each of them applied,
+and ``slot_made`` gets an extra bench (``tests/slot_made_tb.sv``) of the
+power-recovered and compact configurations, with which sign-off's mutants
+check caught it (17 of 20 in control logic outside a release).
+
 Open items in detail
 --------------------
 
@@ -249,12 +279,20 @@ open or weak.
 (run r22).
 
 **Mutants of the power-recovered part.** Its mutants are drawn from the
-modules that its patch changes. Four of 20 in control logic survive (run
-r21): three tracker group compares stuck at 1, as on revision 1.2, and
-``slot_made`` stuck at 1 in the input buffer (``tph_in_buffer.v:345``),
-which holds the slot flag while a table request waits. The locked bench
-does not reach a case where that changes a port, and no extra bench was
-written for it.
+modules that its patch changes. Four of 20 in control logic survived the
+locked bench (run r21): three tracker group compares stuck at 1 (mutants
+90, 94 and 103), as on revision 1.2, and ``slot_made`` stuck at 1 in the
+input buffer (mutant 105), which holds the slot flag while a table request
+waits. The three compares open a group's register gates in cycles of
+another group's events, so only power changes and no bench can see them
+at the ports. ``make lp-gate-activity-negative`` applies each as a fault
+patch, and the gate-activity run fails on group 13, 14 and 11. Mutant 105
+drops no ``tlp_ready`` cycle for a table access whose first request cycle
+meets the beat kept through an extra line's bubble, and the extra bench
+``tests/slot_made_tb.sv`` places extra lines around each access's drop and
+catches it. Sign-off counts an extra bench only outside a release, so its
+mutants check gives 17 of 20 in CI and in ``make signoff`` and 16 of 20 in
+the release runs, and the three compares stay survivors there.
 
 **Idle-cycle port values of the power-recovered part.** Its wide registers
 hold their last load in cycles without valid data, so ``mesh_req_addr`` and
@@ -265,10 +303,26 @@ looks at those fields without their valid would see the difference.
 
 **Power recovery and macro clock timing of the power-recovered part.** The
 recovery stage changed 5,785 cells and saved 41.3 um2 but only 0.12 mW,
-since the macro clocks and register clocks set the power. The macro clock
-pins sit between -54.7 and +53.3 ps of the register mean at SS, against
--10.4 to +30.1 ps in release 1.1; the taps are chosen through the gates on
-estimated wires. Sign-off's timing passes with them.
+since the macro clocks and register clocks set the power. The compact part
+leaves the stage out, and its saving there was not measured. The macro
+clock pins sit between -54.7 and +53.3 ps of the register mean at SS in the
+power-recovered part and between -54.8 and +48.4 ps in the compact part,
+against -10.4 to +30.1 ps in release 1.1. Each macro's gates share a buffer
+whose delay, with the gates', is 80 to 135 ps, so only taps well up the
+tree are early enough. Taps of their own for each gate (run r23, trial 2)
+slowed a tree net and put 17 TLP port registers up to 103 ps after the
+mean, against sign-off's 50 ps. Sign-off's timing passes with the shared
+buffers.
+
+**Setup margin of the compact part.** The part closes at +30.1 ps of setup
+at SS (run r23), 17 ps less than the power-recovered part, on a west-edge
+input into ``u_in_buffer.address_dws``. Its west region is 70% full at
+placement against 51%. The cause was not traced further.
+
+**Region densities of the compact part.** The region map gave one
+placement density target, not a target per region. The placer then put the
+west and east regions at 1.17 and 1.21 times the mean and the band at 1.11
+(run r23), and global route showed no overflow.
 
 **SLVT of the 1.2 GHz part.** The part ends at 7.6% SLVT, most of it hold
 padding and sizing after the tree, although its Vt plan gives SLVT only to

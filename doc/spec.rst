@@ -1176,6 +1176,117 @@ routed parasitics. Revision 1.2's layout is measured by the same script, so
 the two parts are compared on the same stimulus.
 
 
+Compact part at 1.0 GHz
+-----------------------
+
+``beamish_tph_compact`` is the power-recovered part's synthesized netlist,
+as synthesis wrote it, laid out again in a smaller outline. The die's next
+stepping packs the eight root ports closer, and the power-recovered part
+placed at 54.3% with no overflow at global route, so there was room to give
+back. Function, register map, clocks, modes, port budgets, kit, corners and
+power are the power-recovered part's, and so are the ports and the order of
+the pins along each edge. Only the outline and the pin positions change, so
+the abstract differs from release 1.1's in its size and pin positions alone.
+Equivalence is proved against the power-recovered part's netlist, since the
+part has no synthesis of its own.
+
+Outline
+~~~~~~~
+
+The core is sized for 65% of cells, taps and macros, counted as the
+floorplan check counts them on the power-recovered part's placement, and the
+die keeps the 1.7 aspect with the long side east-west and the core 2.16 um
+inside it. ``flow/compact_outline.py`` reads that placement (12,693 um2),
+solves for the die at 65% and snaps the core down to whole rows (0.27 um)
+and whole 0.432 um steps, so that the die-area goal holds.
+
+==================================== ========================= =========================
+Figure                               Power-recovered part      Compact part
+==================================== ========================= =========================
+Die                                  205.20 x 120.69 um        187.92 x 110.43 um
+Die area                             24,766 um2                20,752 um2 (goal 20,800)
+Core                                 200.88 x 116.37 um        183.60 x 106.11 um
+Utilization at placement             54.3%                     65.2% (computed)
+Band between the tracker rows        47.1 um                   36.8 um
+West edge for the 644 TLP pins       116.4 um, 0.181 um/pin    106.1 um, 0.165 um/pin
+==================================== ========================= =========================
+
+The exact solution is 188.04 x 110.61 um. Rounding the core to the nearest
+row and step, as the released outline script does, gives 188.35 x 110.70 um
+(20,850 um2), which misses the goal, so the outline is always snapped down.
+The floorplan stage counts the scan-inserted netlist before placement adds
+its buffers and spares, and reads 62.1% on the same core, inside its own
+65% +- 3.
+
+Floorplan
+~~~~~~~~~
+
+The arrangement is release 1.1's. The ten tracker macros stand in two rows
+of five, flush with the north and south core edges, with 6.33 um channels,
+and the steering banks stand in a row at the north edge west of the tracker.
+Centred in the 183.6 um core, the rows would start at x 60.43 um, 0.77 um
+east of the bank row's end at 59.66 um and inside both halos, so the macro
+script moves them east in whole 0.432 um steps until the gap is at least
+2 um. Three steps give 2.06 um, and every column stays on the same M5
+offset. The east region is then 57 um wide instead of 67 um.
+
+The placement density was chosen from a map of the power-recovered part's
+placed cell area by region (``make compact-region-map``). The west region,
+the east region and the band held 1.08, 1.11 and 1.18 times the mean
+density, and the bank strip 0.64 times. The compact core's free area is
+about 57% full at global placement, so a target of 0.66 lets the west and
+east regions keep their share and holds the band about a point under its
+own, which sends a little of the band's logic toward the rows' ends. The
+channel mouths keep their 5 um soft blockages.
+
+The pins spread over the same edges in the same order, now 0.165 um apart
+on the west edge and 0.156 um on the east, on M4 and M6. The grid keeps its
+layers, straps and pitches. The spare cells follow the 1.1 plan with a
+count of their own (``flow/spare_plan_compact.txt``): the 20 um grid over
+the smaller core holds 36 clusters, and 8 more stand beside registers that
+the grid leaves out of reach, 44 in all and 1.6% of the cell area.
+
+The 24 macro clock gates stand beside their macros' clock pins, and each
+macro's gates hang on a buffer that taps the register tree, as in the
+power-recovered part. The buffer, the gate and the wire to the farther gate
+put 80 to 135 ps between the tap and the macro pin at SS, so only taps well
+up the tree are early enough, and the nearest of those leave the pins up to
+about 55 ps from the registers' mean arrival. Taps of their own for each
+gate (run r23, trial 2) cut that spread in the tree's estimate, but hung
+ten gates on one net of the tree with branches of 37 to 52 um. That net
+slowed, and 17 TLP port registers below it came up to 103 ps after the
+mean, against sign-off's 50 ps. The shared buffer stays, and the spread is
+listed as open.
+
+Power recovery is left out. In the power-recovered part it saved 0.12 mW
+for 7.6 ps of hold at FF. Here it made 3,341 cells smaller for 38 um2,
+0.4% of the cell area, and with the hold trim of trial 3 its routing of the
+touched nets left 1,552 nets open.
+
+Targets
+~~~~~~~
+
+================================== =========================== ========================= =======================================
+Figure                             Power-recovered part (r21)  Target                    Measured by
+================================== =========================== ========================= =======================================
+Die area                           24,766 um2                  at most 20,800 um2,       sign-off's ``die_area_um2``, locked goal
+                                                               1.7:1, long side
+                                                               east-west
+Utilization at placement           54.3%                       65% +- 3                  ``make compact-own-checks``, floorplan
+Ports, pins by edge and order      release 1.1's               release 1.1's             sign-off's ``[frozen]`` ``ports`` and
+                                                                                         ``pin_order``, and the abstract against
+                                                                                         release 1.1's
+Power in the workload run          62.8 mW                     at most 80 mW             sign-off's ``power_mw``, locked goal
+Power at idle                      4.9 mW                      at most 15 mW             ``make compact-idle``
+Macro clock pins toggling at idle  none                        none                      ``make compact-idle``, on the netlist
+Setup at SS, hold at FF            +47.5 ps, +8.2 ps           met                       sign-off
+Every other limit                  met                         met                       the locked limits and the own checks
+================================== =========================== ========================= =======================================
+
+Shorter wires give back some power and setup, and the denser placement takes
+some back in detours and hold repair.
+
+
 Verification
 ------------
 

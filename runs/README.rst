@@ -46,6 +46,8 @@ r21    d382ce7  power-recovered part,     +47.5 (6) 0        +8.2 (6)  0        
                 3 layouts, ``--record``
 r22    4154ec5  clean ``make signoff``,   +47.5 (6) 0        +8.2 (6)  0        0        9,163 (6)   ``r22_release.rst``
                 release 1.4, all five
+r23    ba14ce4  compact part, 6 layouts,   +30.1 (7) 0        +13.7 (7) 0        0        9,247 (7)   ``r23_compact_first_trial.rst``
+                ``--record``
 ====== ======== ========================= ========= ======== ========= ======== ======== =========== =====================================
 
 (1) OpenSTA on the unbuffered netlist; the synthesis estimate read 0 ps.
@@ -58,3 +60,4 @@ r22    4154ec5  clean ``make signoff``,   +47.5 (6) 0        +8.2 (6)  0        
     three as in r17 and r18.
 (6) The power-recovered part's (``beamish_tph_lp``); the other four as in
     r20.
+(7) The compact part's (``beamish_tph_compact``); the other five as in r22.
