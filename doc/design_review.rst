@@ -478,12 +478,17 @@ answers it. They are not the rows of the same names under revision 1.2.
      - The records say which run caught ``slot_made``.
      - ``tests/slot_made_tb.sv`` as an extra bench of the power-recovered
        and compact configurations: sign-off's mutants check outside a
-       release caught mutant 105 with it (17 of 20 in control logic), and
-       the release runs still show the locked bench's 16 of 20.
+       release caught mutant 105 with it (17 of 20 in control logic) in
+       the compact part's sign-off run (run r23), and the release runs
+       still show the locked bench's 16 of 20.
    * - C5
      - CI and ``make signoff`` grow with a sixth configuration and the new
        runs.
      - Low
      - Measure CI with the additions, and run ``make signoff`` and the
        compact part's release run in one session.
-     - The CI time and the release run's times are in run r24.
+     - ``.ci/run`` on a clean clone of commit 9dc9479 with an empty HOME
+       took 1,238 s (1,192 s in release 1.4), so every group stays in CI.
+       Run r24: ``make signoff`` took 9,191 s for six configurations
+       (7,919 s for five in run r22), and the compact part's release run
+       965 s.

@@ -259,7 +259,14 @@ setup +30.1 ps at SS, hold +13.7 ps at FF, 62.9 mW, 4.96 mW at idle, 0.45%
 IR drop, 9,247 um2 of cells and 0.4% SLVT. Every own check passed with its
 bad input caught, and ``make rebuilt-same`` found the five released layouts
 unchanged under the new flow scripts (``runs/r23_compact_first_trial.rst``).
-The release run on a clean clone has not been made yet.
+Release 1.5 is commit 9dc9479. In run r24, a clean clone of it beside the
+locked limits ran ``make signoff`` (9,191 s), which gave SIGNOFF PASS on all
+six configurations. Every own check passed, each bad input was caught, and
+``record`` passed against runs r15, r17, r19, r21 and r23. ``signoff run
+--release`` then passed on ``beamish_tph_compact`` (965 s), and ``make
+rebuilt-same`` found the five earlier layouts equal to release 1.4's
+clean-clone build (run r22). The release runs of the other five were not
+made on this commit (``runs/r24_release.rst``).
 
 The release also answers the power-recovered part's surviving mutants. The
 three tracker group compares get a gate-activity run of the project's own
@@ -274,9 +281,11 @@ Open items in detail
 The sign-off pending list, ``tb/pending``, is empty. The items below are
 open or weak.
 
-**Release 1.4.** ``make signoff`` on a clean clone of commit 4154ec5 took
-7,919 s (planned 10,000 s), and the release runs of all five passed
-(run r22).
+**Release 1.5.** ``make signoff`` on a clean clone of commit 9dc9479 took
+9,191 s (planned 9,500 s), and the compact part's release run passed in
+965 s (run r24). The release runs of the other five configurations, about
+5,700 s, were not made on commit 9dc9479. Each passed on its own release
+commit, and ``make rebuilt-same`` found their layouts unchanged.
 
 **Mutants of the power-recovered part.** Its mutants are drawn from the
 modules that its patch changes. Four of 20 in control logic survived the

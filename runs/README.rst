@@ -48,6 +48,8 @@ r22    4154ec5  clean ``make signoff``,   +47.5 (6) 0        +8.2 (6)  0        
                 release 1.4, all five
 r23    ba14ce4  compact part, 6 layouts,   +30.1 (7) 0        +13.7 (7) 0        0        9,247 (7)   ``r23_compact_first_trial.rst``
                 ``--record``
+r24    9dc9479  clean ``make signoff``,   +30.1 (7) 0        +13.7 (7) 0        0        9,247 (7)   ``r24_release.rst``
+                release 1.5, all six
 ====== ======== ========================= ========= ======== ========= ======== ======== =========== =====================================
 
 (1) OpenSTA on the unbuffered netlist; the synthesis estimate read 0 ps.
