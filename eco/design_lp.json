@@ -70,7 +70,8 @@
       "+test=both_reset",
       "+test=apb_traffic",
       "+test=stale",
-      "+test=counters"
+      "+test=counters",
+      "+test=latency_transient"
     ]
   },
   "spec": "doc/spec.rst",

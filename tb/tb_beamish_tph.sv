@@ -4,6 +4,7 @@
 //
 //   finding                              check                        run
 //   R1                                   latency_limit                workload, apb_traffic, shapes, hazards
+//   R1                                   latency_after_transient      latency_transient
 //   R2, R3                               line_rate                    workload
 //   R4                                   core_reset_outstanding       core_reset
 //   R5                                   reset_quiet_ports            core_reset, both_reset, apb_reset
@@ -3259,6 +3260,79 @@ module tb_beamish_tph;
     end
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Latency after a transient at one line a cycle
+  // ---------------------------------------------------------------------------
+
+  int transient_index[4];
+  bit [63:0] transient_next = 64'd0;
+  int transient_turn = 0;
+
+  // Single-line TLPs with TH set, to the four targets in turn, with no gap
+  task automatic transient_stream(int cycles);
+    repeat (cycles) begin
+      while (beats.size() < 8) begin
+        push_line(transient_next, 1'b1, transient_index[transient_turn], 0);
+        transient_next += 64'd64;
+        transient_turn = (transient_turn + 1) % 4;
+      end
+      @(posedge clk_core);
+    end
+  endtask
+
+  // A same-line pair, then a credit stall of one target, each in a stream that
+  // never pauses. Lines taken while the transient and its backlog may last are
+  // exempt. Every line taken 600 cycles later has a credit and no hazard and is
+  // held to the limit.
+  task automatic run_latency_transient();
+    bit [63:0] line;
+    judge_latency = 1'b1;
+    latency_gate = 1 << 30;
+    fixed_rt = 1'b1;
+    fab_rt = 40;
+    split_pct = 0;
+    init_req_credits = 4;
+    init_dat_credits = 200;
+    crd_ret_min = 1;
+    crd_ret_max = 2;
+    dat_ret_min = 1;
+    dat_ret_max = 2;
+    startup(0);
+    for (int t = 0; t < 4; t++) begin
+      transient_index[t] = 148 * (t + 1) + t;
+      program_entry(transient_index[t], t);
+    end
+    transient_next = random_line_base(1'b1) & ~64'hFFFFF;
+    check_name = "latency_after_transient";
+    transient_stream(400);
+
+    // The younger write of the pair waits for the older one's acknowledgment
+    latency_gate = 0;
+    line = random_line_base(1'b0);
+    push_line(line, 1'b1, transient_index[0], 0);
+    push_line(line, 1'b1, transient_index[1], 0);
+    transient_stream(600);
+    latency_gate = 1 << 30;
+    latency_max = -1;
+    latency_lines = 0;
+    transient_stream(2000);
+    $display("after a same-line pair: longest latency %0d over %0d lines", latency_max, latency_lines);
+
+    // Target 0 uses up its four credits, its returns are held back, then it gets 200 more
+    latency_gate = 0;
+    frozen_until[0] = edge_n + 48;
+    grant_request_credits(0, 200);
+    transient_stream(600);
+    latency_gate = 1 << 30;
+    latency_max = -1;
+    latency_lines = 0;
+    transient_stream(2000);
+    $display("after a credit stall: longest latency %0d over %0d lines", latency_max, latency_lines);
+    wait_quiet(30000);
+    if (latency_lines < 1500)
+      fail($sformatf("bench error: only %0d lines judged after the credit stall", latency_lines));
+  endtask
+
   initial begin
     for (int t = 0; t < 4; t++) begin
       last_req_idx[t] = -1;
@@ -3296,6 +3370,7 @@ module tb_beamish_tph;
       "stale": run_stale();
       "counters": run_counters();
       "scan_reset": run_scan_reset();
+      "latency_transient": run_latency_transient();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
