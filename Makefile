@@ -15,6 +15,7 @@ include tools/tools.mk
 -include eco/eco.mk
 -include eco/rev1_2.mk
 -include eco/lp.mk
+-include eco/compact.mk
 -include flow/1g2.mk
 -include flow/lp.mk
 -include flow/compact.mk
@@ -58,10 +59,12 @@ ci-idle-lp: lp-idle-rtl
 	@$(MAKE) --no-print-directory lp-gate-open-negative
 	@$(MAKE) --no-print-directory lp-gate-activity lp-gate-activity-negative
 
-# The compact part's lock. Its RTL, bench and extra bench are the
-# power-recovered part's, which the groups above run.
-ci-compact: kit
-	signoff run signoff/beamish_tph_compact.toml --only lock --out $(BUILD)/ci/compact
+# The compact part's lock, design and bench, and mutants and coverage on its
+# RTL, which is the power-recovered part's with the backlog drain; its
+# gate-activity run with the tracker faults
+ci-compact: compact-rtl kit
+	signoff run signoff/beamish_tph_compact.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/compact
+	@$(MAKE) --no-print-directory compact-gate-activity compact-gate-activity-negative
 
 ci-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/beamish_tph.def --out $(BUILD)/ci/early

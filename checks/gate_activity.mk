@@ -41,13 +41,14 @@ $(GATE_ACTIVITY_DIR)/%/design.json: $(LP_SRC)/tree.sha256 tests/faults/%.patch e
 	@patch --quiet --batch -p1 -d $(@D) < tests/faults/$*.patch
 	@sed 's|build/lp/src/|$(abspath $(@D))/|' eco/design_lp.json > $@
 
-# Each copy must fail, and on the group that its fault opens
-lp-gate-activity-negative: lp $(TB_CELLS) $(foreach fault,$(GATE_ACTIVITY_FAULTS),$(GATE_ACTIVITY_DIR)/$(fault)/design.json)
+# Each copy must fail, and on the group that its fault opens:
+# $(call gate_activity_negative,FOLDER)
+define gate_activity_negative
 	@for fault in $(GATE_ACTIVITY_FAULTS); do \
 		group=$$(echo $$fault | sed 's/^lp_group\([0-9]*\)_.*/\1/'); \
-		log=$(GATE_ACTIVITY_DIR)/$$fault.log; \
-		if $(MAKE) --no-print-directory gate-activity-run GATE_ACTIVITY_DESIGN=$(GATE_ACTIVITY_DIR)/$$fault/design.json \
-				GATE_ACTIVITY_OUT=$(GATE_ACTIVITY_DIR)/$$fault/run > $$log 2>&1; then \
+		log=$(1)/$$fault.log; \
+		if $(MAKE) --no-print-directory gate-activity-run GATE_ACTIVITY_DESIGN=$(1)/$$fault/design.json \
+				GATE_ACTIVITY_OUT=$(1)/$$fault/run > $$log 2>&1; then \
 			echo "MISSED: $$fault passed the gate-activity run"; exit 1; \
 		elif grep -q "^GATE-ACTIVITY FAIL: group $$group .* gate clocked in cycle" $$log; then \
 			echo "caught: $$fault, $$(grep -m1 '^GATE-ACTIVITY FAIL' $$log | sed 's/^GATE-ACTIVITY FAIL: //')"; \
@@ -55,7 +56,29 @@ lp-gate-activity-negative: lp $(TB_CELLS) $(foreach fault,$(GATE_ACTIVITY_FAULTS
 			echo "MISSED: $$fault failed for another reason:"; grep "FAIL" $$log | head -3; exit 1; \
 		fi; \
 	done
+endef
+
+lp-gate-activity-negative: lp $(TB_CELLS) $(foreach fault,$(GATE_ACTIVITY_FAULTS),$(GATE_ACTIVITY_DIR)/$(fault)/design.json)
+	$(call gate_activity_negative,$(GATE_ACTIVITY_DIR))
 
 .PHONY: gate-activity-run
 gate-activity-run:
 	$(call gate_activity_run,$(GATE_ACTIVITY_DESIGN),$(GATE_ACTIVITY_OUT))
+
+# The same run and faults on the compact part's RTL, whose tracker is the
+# power-recovered part's
+COMPACT_GATE_ACTIVITY_DIR = $(BUILD)/compact/gate_activity
+
+.PHONY: compact-gate-activity compact-gate-activity-negative
+compact-gate-activity: compact-rtl $(TB_CELLS)
+	$(call gate_activity_run,eco/design_compact.json,$(COMPACT_GATE_ACTIVITY_DIR)/compact)
+
+$(COMPACT_GATE_ACTIVITY_DIR)/%/design.json: $(COMPACT_SRC)/tree.sha256 tests/faults/%.patch eco/design_compact.json
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@cp -r $(COMPACT_SRC)/rtl $(@D)/
+	@patch --quiet --batch -p1 -d $(@D) < tests/faults/$*.patch
+	@sed 's|build/compact/src/|$(abspath $(@D))/|' eco/design_compact.json > $@
+
+compact-gate-activity-negative: compact-rtl $(TB_CELLS) \
+		$(foreach fault,$(GATE_ACTIVITY_FAULTS),$(COMPACT_GATE_ACTIVITY_DIR)/$(fault)/design.json)
+	$(call gate_activity_negative,$(COMPACT_GATE_ACTIVITY_DIR))

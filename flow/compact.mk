@@ -1,6 +1,6 @@
 # The compact 1.0 GHz part, beamish_tph_compact
-# The power-recovered part's synthesized netlist laid out anew in folders of
-# its own, in an outline that flow/compact_outline.py computes from the
+# Its own synthesized netlist (eco/compact.mk) laid out in folders of its
+# own, in an outline that flow/compact_outline.py computes from the
 # power-recovered part's placement. flow/settings_compact.tcl holds the
 # settings that differ from that part's.
 
@@ -12,7 +12,7 @@ COMPACT_LIMITS = signoff/beamish_tph_compact.limits.toml
 COMPACT_THREADS ?= $(THREADS)
 COMPACT_SETTINGS ?= flow/settings_lp.tcl flow/settings_compact.tcl
 
-COMPACT_LAYOUT = $(MAKE) --no-print-directory SYN_GIVEN=1 SYN_DIR=$(LP_SYN_DIR) \
+COMPACT_LAYOUT = $(MAKE) --no-print-directory SYN_GIVEN=1 SYN_DIR=$(COMPACT_SYN_DIR) \
 	PLACE_DIR=$(COMPACT_PLACE_DIR) ROUTE_DIR=$(COMPACT_ROUTE_DIR) FINISH_FROM=5_repair \
 	PLACE_OUTLINE=$(COMPACT_OUTLINE) SPARE_PLAN=flow/spare_plan_compact.txt FLOW_HOME=$(abspath $(KIT_HOME)) \
 	FLOW_SETTINGS="$(COMPACT_SETTINGS)" \
@@ -22,7 +22,7 @@ COMPACT_LAYOUT = $(MAKE) --no-print-directory SYN_GIVEN=1 SYN_DIR=$(LP_SYN_DIR) 
 # Rewritten only when its content changes, so that the floorplan stage's stamp
 # holds
 .PHONY: compact-outline compact-place compact-cts compact-route compact-gds
-compact-outline: lp-place
+compact-outline: lp-place $(COMPACT_SYN_DIR)/beamish_tph.v
 	@mkdir -p $(COMPACT_DIR)
 	@python3 flow/compact_outline.py $(LP_PLACE_DIR)/beamish_tph.def $(COMPACT_OUTLINE).new \
 		--limits $(COMPACT_LIMITS) --platform $(abspath $(KIT_HOME))/platforms/asap7
@@ -74,11 +74,12 @@ compact-own-checks: compact-gds kit
 		SPARE_WORK=$(COMPACT_DIR)/spare_check
 	$(MAKE) --no-print-directory compact-handoff-check compact-handoff-check-negative
 	$(MAKE) --no-print-directory compact-idle
+	$(MAKE) --no-print-directory compact-gate-activity compact-gate-activity-negative
 
-# The routed netlist against the power-recovered part's synthesized netlist,
-# in functional mode
-compact-equiv: $(LP_SYN_DIR)/beamish_tph.v
-	$(CHECK_NETLISTS) $(LP_SYN_DIR)/beamish_tph.v $(COMPACT_NETLIST) $(COMPACT_DIR)/equiv $(THREADS)
+# The routed netlist against the part's synthesized netlist, in functional
+# mode
+compact-equiv: $(COMPACT_SYN_DIR)/beamish_tph.v
+	$(CHECK_NETLISTS) $(COMPACT_SYN_DIR)/beamish_tph.v $(COMPACT_NETLIST) $(COMPACT_DIR)/equiv $(THREADS)
 
 # Hand-off views: the same set as the power-recovered part's, from this
 # layout, with an abstract whose pins match release 1.1's by name, edge and
@@ -96,10 +97,14 @@ compact-handoff-check-negative: compact-handoff
 	python3 tests/lef_pin_order_bad_inputs.py --reference $(HANDOFF_DIR)/beamish_tph.lef \
 		--abstract $(COMPACT_HANDOFF_DIR)/beamish_tph.lef --work $(COMPACT_HANDOFF_DIR)/work/pin_order
 
-# Idle run and idle power on the compact layout, against the same limit as
-# the power-recovered part's. The RTL run is that part's, and the bad inputs
-# of both checks run in its own checks.
-compact-idle: compact-gds lp-idle-rtl
+# Idle run and idle power on the compact layout and its RTL, against the
+# same limit as the power-recovered part's. The bad inputs of both checks
+# run in that part's own checks.
+.PHONY: compact-idle-rtl
+compact-idle-rtl: compact-rtl
+	$(MAKE) --no-print-directory idle-rtl IDLE_DESIGN=eco/design_compact.json IDLE_OUT=compact
+
+compact-idle: compact-gds compact-idle-rtl
 	$(MAKE) --no-print-directory idle-netlist IDLE_NETLIST=$(COMPACT_NETLIST) IDLE_OUT=compact
 	$(MAKE) --no-print-directory idle-power IDLE_NETLIST=$(COMPACT_NETLIST) IDLE_LAYOUT=$(COMPACT_ROUTE_DIR)/beamish_tph.odb \
 		IDLE_SPEF=$(COMPACT_ROUTE_DIR)/beamish_tph.spef IDLE_OUT=compact

@@ -1,17 +1,17 @@
-# beamish_tph_compact: the power-recovered part's netlist laid out anew in a
-# smaller outline, with release 1.1's ports and pin order
+# beamish_tph_compact: the power-recovered part's RTL with the backlog drain,
+# laid out in a smaller outline, with release 1.1's ports and pin order
 
 include = ["signoff/beamish_tph_compact.limits.toml", "signoff/common.toml"]
 
-# The power-recovered part's RTL and bench, and its synthesized netlist, which
-# this part takes as it stands
+# The power-recovered part's RTL with eco/latency_drain.patch after it, a
+# copy that make writes, and that part's bench
 design = "$design"
 
 [vars]
-design = "eco/design_lp.json"
+design = "eco/design_compact.json"
 
 [files]
-synth = "build/lp/syn/beamish_tph.v"
+synth = "build/compact/syn/beamish_tph.v"
 def = "build/compact/route/beamish_tph.def"
 gds = "build/compact/route/beamish_tph.gds"
 
@@ -74,9 +74,9 @@ top = "slot_made_tb"
 files = ["macros/fakeram7_256x32.v", "macros/fakeregfile_128x64.v", "tests/slot_made_tb.sv"]
 plusargs = ["+test=slot_made"]
 
-# Mutants in the modules that the power-recovered part's patch changes, as
-# in that part's configuration; the others are revision 1.2's as they stand,
-# and its configuration draws mutants from them.
+# Mutants in the modules that the power-recovered part's patch and the drain
+# patch change; the others are revision 1.2's as they stand, and its
+# configuration draws mutants from them.
 [[mutants.keep]]
 module = "tph_reset_sync"
 reason = "unchanged from revision 1.2, whose mutants are drawn in its own run"
@@ -90,15 +90,7 @@ module = "tph_core_regs"
 reason = "unchanged from revision 1.2, whose mutants are drawn in its own run"
 
 [[mutants.keep]]
-module = "tph_hazard"
-reason = "unchanged from revision 1.2, whose mutants are drawn in its own run"
-
-[[mutants.keep]]
 module = "tph_issue_queue"
-reason = "unchanged from revision 1.2, whose mutants are drawn in its own run"
-
-[[mutants.keep]]
-module = "tph_req_issue"
 reason = "unchanged from revision 1.2, whose mutants are drawn in its own run"
 
 [[mutants.keep]]
