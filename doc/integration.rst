@@ -349,7 +349,7 @@ Item                                        1.0 GHz part         1.2 GHz part
 ``mesh_*`` input and output delay           420 ps               349.9 ps
 Fabric round trip tolerated at full rate    104 cycles, 104 ns   104 cycles, 86.7 ns
 Line rate at one line a cycle               64 GB/s              76.8 GB/s
-Mesh stop's drop after ``mesh_link_up``     26 cycles, 26 ns     26 cycles, 21.7 ns
+Mesh stop's drop after ``mesh_link_up``     24 cycles, 24 ns     24 cycles, 20 ns
 falls
 =========================================== ==================== ====================
 

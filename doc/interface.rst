@@ -42,6 +42,9 @@ Port            Dir Width Description
 ``scan_out``    out 16    Scan chain outputs. Low until the chains are stitched
 =============== === ===== ==========================================================
 
+``clk_apb`` must run at 100 MHz. The unit is timed and tested at that
+frequency only, and no other is supported.
+
 Inbound TLP bus (west)
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -166,7 +169,7 @@ Payload DW *p* of the TLP travels in beat *p* / 16, in bits
 [32 (*p* mod 16) + 31 : 32 (*p* mod 16)] of ``tlp_data``. Inside a DW, the byte
 at the lowest address is in bits 7:0. Payload DW *p* belongs at byte address
 (address with bits 1:0 cleared) + 4 *p*. The unused DWs of a TLP's last beat are
-ignored.
+ignored. The bus carries no TLP digest, and TD is ignored.
 
 Framing
 ~~~~~~~
@@ -228,7 +231,12 @@ read once for each TLP, at its first line, so every line of a TLP gets the
 same steering. A ``CTRL`` write applies to every TLP whose header beat is
 accepted after the write's APB access has ended, and to no TLP whose first
 line left before the access began. A TLP in between may take the old or the
-new value, but all of its lines take the same one.
+new value, but all of its lines take the same one. The two fields are
+sampled at different stages, ``default_target`` when the header is decoded
+and ``stash_disable`` two cycles later, when the first line reaches the
+tracker. The TLPs in between therefore need not switch to the new value in
+posted order. For example, a TLP with TH can take the new ``stash_disable``
+while the next TLP, without TH, still takes the old ``default_target``.
 
 Steering table entry
 ~~~~~~~~~~~~~~~~~~~~
@@ -285,7 +293,8 @@ A transaction is complete when it has its Comp and its data have been sent.
 The unit sends ``mesh_ack_*`` for complete transactions strictly in posted
 (allocation) order, at most one in each cycle. An older incomplete transaction
 holds every younger one. After its acknowledgment a transaction ID can be used
-again.
+again. Transaction IDs are taken in posted order, from 0 after a core reset,
+and wrap after ``TRACKER_DEPTH`` - 1.
 
 Credits
 ~~~~~~~
@@ -307,8 +316,8 @@ deadlock, each waiting for an acknowledgment that the other holds.
 While ``mesh_link_up`` is low, the mesh stop drops every transaction that the
 port has outstanding and sends no credits or responses, and the unit ignores
 any that arrive (they are not counted as stale). The drop must be complete by
-the time ``mesh_link_up`` rises, which is at least 8 + 18 ``clk_core`` cycles
-after it falls. When it rises, the mesh stop grants credits afresh.
+the time ``mesh_link_up`` rises, which is at least 8 + 16 = 24 ``clk_core``
+cycles after it falls. When it rises, the mesh stop grants credits afresh.
 
 Commit acknowledgments must reach the homes in the order in which they leave
 the port, since the ordering of writes to different lines rests on it.
@@ -324,6 +333,14 @@ entry has been acknowledged. Two different lines can share a signature, so a
 line can wait without need. For random line addresses with about 120 live
 entries, one line in about 140,000 waits falsely (120 / 2^24), which costs
 about 60 cycles each time, near 0.05% of the line rate.
+
+The fold is linear, so two lines whose addresses differ only in bits that
+fold onto one another always share a signature. For example, 0x1_0000_0000
+and 0x1_4000_2000 differ only in address bits 30 and 13 (1 GiB + 8 KiB
+apart), which both land on signature bit 7. Two streams written in step
+over the 8 KiB from these addresses match on every line. Each line of the
+second stream then waits for the acknowledgment of its twin in the first,
+and holds every younger line with it.
 
 Meeting on one address or resource
 ----------------------------------
@@ -370,8 +387,10 @@ begins at the second rising ``clk_apb`` edge after the ``clk_core`` edge at
 which the ports fall, which is the third ``clk_core`` edge after
 ``rst_core_n`` falls. A ``clk_apb`` edge that coincides with that
 ``clk_core`` edge may count or not. From that cycle, and for up to 3
-``clk_apb`` cycles after the core leaves reset, APB accesses to the table and
-to the core registers end at once with ``apb_pslverr``.
+``clk_apb`` cycles after the core logic leaves reset at edge 3 (counted as for
+``mesh_link_up`` below), APB accesses to the table and to the core registers
+end at once with ``apb_pslverr``. An access that enters its access phase in
+this window has no effect.
 
 An access to the table or to a core register that is still waiting in the
 first of these cycles ends in that cycle. If it is also the cycle in which
@@ -403,11 +422,12 @@ Registers
 ---------
 
 The APB map is 8 KB of 32-bit registers, and ``apb_paddr[1:0]`` is ignored.
-Accesses to unmapped addresses return zero with ``apb_pslverr``. Writes to
-``STATUS`` and ``ID`` have no effect and end without an error, and
-``apb_prdata`` is zero during writes. A write with ``apb_pstrb`` other than 1111 ends with
-``apb_pslverr`` and has no effect. Accesses to the table and to the core
-registers take several ``clk_apb`` cycles, since they cross into ``clk_core``.
+At every address, a write with ``apb_pstrb`` other than 1111 ends at once with
+``apb_pslverr`` and has no effect. Accesses to unmapped addresses return zero
+with ``apb_pslverr``. Writes to ``STATUS`` and ``ID`` with ``apb_pstrb`` 1111
+have no effect and end without an error, and ``apb_prdata`` is zero during
+writes. Accesses to the table and to the core registers take several
+``clk_apb`` cycles, since they cross into ``clk_core``.
 
 ============== ============================ ====== ==================================================
 Offset         Name                         Access Description
@@ -473,7 +493,7 @@ Scan shift runs both clocks at 100 MHz on both parts.
 
 Rules counted in ``clk_core`` cycles keep their counts, so they are shorter
 in time. For example, the mesh stop's drop after ``mesh_link_up`` falls
-must be complete within 26 cycles, which is 21.7 ns. The minimum reset
+must be complete within 24 cycles, which is 20 ns. The minimum reset
 length stays 40 ns, because the four ``clk_apb`` cycles govern.
 
 Power-recovered part

@@ -385,6 +385,13 @@ Three timing rules keep the filter exact.
 - An entry still counts in the compare in the cycle of its retire decision,
   so a held line passes one cycle later at the earliest.
 
+A held line passes in the cycle in which the acknowledgment of the last
+matching entry is at the pins. Its request fields have left the stage-5
+registers by then, so it cannot bypass and goes through its issue queue.
+With that queue empty, a credit for its target and no other queue head
+with a credit waiting, its request is valid at the pins 4 cycles after that
+acknowledgment.
+
 False matches on random addresses
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -448,9 +455,13 @@ and read data that stay steady until the request falls, and a new request
 starts only after the acknowledgment has been seen low. The request and the
 acknowledgment each pass through a two-stage ``tph_sync``. Registers that the
 core reads, such as ``CTRL``, live in ``clk_core`` and are written through the
-same handshake, so no multi-bit value crosses the clocks without it, and a new
-value takes effect between TLPs. ``ID`` and unmapped addresses are answered in
-``clk_apb`` without a crossing.
+same handshake, so no multi-bit value crosses the clocks without it. Each TLP
+takes one value of each ``CTRL`` field, but the two are sampled at different
+stages, ``default_target`` in cycle 2 when the header is decoded and
+``stash_disable`` in cycle 4 when the first line is allocated. Around a
+write, TLPs therefore need not switch to the new value in posted order.
+``ID`` and unmapped addresses are answered in ``clk_apb`` without a
+crossing.
 
 While the APB domain is in reset, ``apb_pready`` stays low, and traffic goes
 on with the table and the core registers as they stand. The core sees an APB
@@ -490,8 +501,9 @@ the two counts from what each reset must clear.
 - The core needs no minimum in ``clk_apb`` terms to follow an APB reset,
   because it sees only a request that falls.
 - The rule asks for eight ``clk_core`` cycles, twice the four that the core
-  needs, as margin. It governs only if ``clk_apb`` runs more than twice as
-  fast as ``clk_core``.
+  needs, as margin. Eight ``clk_core`` cycles exceed four ``clk_apb`` cycles
+  whenever ``clk_apb`` runs faster than half of ``clk_core``, which the
+  supported clocks never do.
 
 At the nominal clocks the four ``clk_apb`` cycles govern, which is 40 ns.
 Tests apply each reset at exactly this length, alone and together.
@@ -505,6 +517,9 @@ Clock         Period in ``func``    In ``shift`` Setup uncertainty Hold uncertai
 ``clk_core``  1.0 ns                10 ns        30 ps             8 ps
 ``clk_apb``   10 ns, asynchronous   10 ns        300 ps            8 ps
 ============= ===================== ============ ================= ================
+
+``clk_apb`` runs at 100 MHz only, the frequency at which the unit is timed
+and tested.
 
 There are two timing modes. ``func`` has ``scan_mode`` and ``scan_en`` low.
 ``shift`` has both high, with both clocks at 100 MHz. In ``scan_mode`` the
@@ -910,8 +925,8 @@ What the fabric sees does change. The unit still tolerates a round trip of
 104 cycles at depth 120 (*D* - 16), but those cycles are now 0.833 ns long,
 so the round trip that the mesh must meet at full rate falls from 104 ns to
 86.7 ns. Every other rule that *Beamish-TPH interface* counts in ``clk_core``
-cycles shrinks in the same way, such as the 26 cycles that the mesh stop has
-for its drop when the link falls (21.7 ns).
+cycles shrinks in the same way, such as the 24 cycles that the mesh stop has
+for its drop when the link falls (20 ns).
 
 Budgets at 1.2 GHz
 ~~~~~~~~~~~~~~~~~~
