@@ -521,10 +521,12 @@ What stays
 Compact part
 ------------
 
-The compact part, ``beamish_tph_compact``, is the power-recovered part's
-netlist laid out again in a smaller die, for a stepping that packs the
-eight root ports closer. For the chip the size and the pin positions
-change, and nothing else.
+The compact part, ``beamish_tph_compact``, is the power-recovered part laid
+out again in a smaller die, for a stepping that packs the eight root ports
+closer. For the chip the size and the pin positions change, and
+``tlp_ready`` also falls while lines stand in a backlog behind the input
+FIFO, so that the request latency holds after a hazard hold or a credit
+stall (*Beamish-TPH interface*, section "Compact part").
 
 What changes for the chip
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -584,8 +586,8 @@ What stays
 - The clocks, port delays and budgets of the 1.0 GHz part.
 - The power: 62.9 mW in sign-off's workload run and 4.96 mW at idle, with
   no macro clock pin toggling.
-- The function, the register map and the cycle behaviour of the
-  power-recovered part, whose netlist this is, proved equal to it.
+- The function and the register map of the power-recovered part, and its
+  cycle behaviour apart from ``tlp_ready`` during a backlog.
 - The scan ports and their use. The chains are stitched from the compact
   part's own placement (16 chains, 931 to 932 flops on ``clk_core``), so
   test patterns must come from its netlist.

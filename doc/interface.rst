@@ -342,6 +342,20 @@ over the 8 KiB from these addresses match on every line. Each line of the
 second stream then waits for the acknowledgment of its twin in the first,
 and holds every younger line with it.
 
+Request latency
+~~~~~~~~~~~~~~~
+
+A line's write request is valid at the ``mesh_req_*`` pins at most 9 cycles
+after the beat that completes the line is taken, with credits available and
+no hazard. Every line younger than a line that the hazard filter holds waits
+with it, and is not held to this limit.
+
+On the compact part, ``tlp_ready`` also falls while lines stand in a backlog
+behind the input FIFO, so that the limit holds again for the lines taken
+after it (section "Compact part"). The other parts keep taking beats, and at
+one line a cycle such a backlog then delays every later line by its length
+(*Beamish-TPH specification*, section "Compact part at 1.0 GHz").
+
 Meeting on one address or resource
 ----------------------------------
 
@@ -516,9 +530,18 @@ work for them.
 Compact part
 ------------
 
-The compact part, ``beamish_tph_compact``, is the power-recovered part's
-netlist in a smaller outline. Its ports, parameters, registers, ``ID`` value
-and cycle behaviour are the power-recovered part's, so everything said above
-for that part holds for it unchanged, with the 1.0 GHz part's clocks and
-port delays. Only the outline and the positions of the pins along each edge
-differ, and those belong to *Beamish-TPH integration notes*.
+The compact part, ``beamish_tph_compact``, is the power-recovered part in a
+smaller outline, with one change at the ports. ``tlp_ready`` also falls while
+lines stand in a backlog behind the input FIFO. Such a backlog stands while
+lines allocated in the tracker wait behind the one that the hazard filter is
+checking, or while a queue head with a credit waits for the request port.
+``tlp_ready`` is low from the third cycle after the backlog forms, so beats
+taken in the cycle in which it forms and in the two after it join the
+backlog. It then stays low until the backlog is gone and the input FIFO is
+empty, and every line taken after that meets the request latency.
+
+Its ports, parameters, registers and ``ID`` value are the power-recovered
+part's, and so is its cycle behaviour in every other respect, so everything
+else said above for that part holds for it, with the 1.0 GHz part's clocks
+and port delays. The outline and the positions of the pins along each edge
+belong to *Beamish-TPH integration notes*.

@@ -277,9 +277,10 @@ the specification must state.
 #. In cycle 6 a queue head with a credit goes before the bypass. Queue
    heads are taken round-robin, starting after the target of the last
    queue pick. A bypass does not move the round-robin pointer. A line that
-   loses to a queue head is enqueued even if its queue is empty. The
-   9-cycle request latency assumes that no other queue head with a credit
-   is waiting.
+   loses to a queue head is enqueued even if its queue is empty. While a
+   queue head with a credit waits, the lines behind it are late, so the
+   9-cycle request latency holds only if the input stops until no such
+   head waits.
 #. A request credit is taken in cycle 6, when the line is picked. The data
    credit is taken when the picked entry is read.
 #. The data send picks, among the entries that have their DBID and have

@@ -100,9 +100,12 @@ Pipeline
 
 Cycle 0 is the cycle in which a beat is accepted (``tlp_valid`` and
 ``tlp_ready`` high). The logic of cycle *k* is registered at the end of cycle
-*k*. A line's request must be valid at the ``mesh_req_*`` pins within 9
-cycles of the acceptance of the beat that completes it, with credits available
-and no hazard. The nominal path below takes 7.
+*k*. A line's write request leaves at most 9 cycles after its arrival, with
+credits available and no hazard. Its arrival is the acceptance of the beat
+that completes it, and its request leaves when it is valid at the
+``mesh_req_*`` pins. Every line younger than a line that the hazard filter
+holds waits with it, and is not held to the 9-cycle limit. The nominal path
+below takes 7.
 
 ===== ================================== ==============================================
 Cycle Unit                               Work
@@ -135,10 +138,12 @@ A queue head with a credit goes before the bypass. Queue heads are taken
 round-robin, starting after the target of the last queue pick. A
 line that loses to a queue head is enqueued even if its queue is empty, and
 so is a line that arrives in the cycle after a queue pick, whose request
-register is taken by the picked head's macro read. The 9-cycle limit assumes
-that no other queue head with a credit is waiting.
-The request credit is taken in cycle 6, when the line is picked. Which of the
-two goes first affects latency only, never order.
+register is taken by the picked head's macro read. The request credit is
+taken in cycle 6, when the line is picked. Which of the two goes first
+affects latency only, never order. While queue heads with credits keep
+winning, or while the check pointer catches up after a hold, the lines
+behind them are late. In the compact part the input therefore stops until
+no such backlog stands (section "Wait on entries and the drain").
 
 The 512-bit data never wait after cycle 4. They are written into the data
 macros at allocation, and only the small metadata wait in stage 5 or in a
@@ -201,8 +206,9 @@ Wait on entries and the drain
 
 The FIFO holds four beats behind the input register. ``tlp_ready`` is set
 only while at most three beats are stored or in flight, so the beat taken in
-the cycle in which it falls always finds room. Outside a wait on entries it
-depends on FIFO space alone.
+the cycle in which it falls always finds room. Apart from the one-cycle drops
+above, a wait on entries and, in the compact part, a backlog behind the FIFO,
+it depends on FIFO space alone.
 
 The FIFO head releases a beat only when the free-entry count holds at least
 the number of lines that the beat produces (0, 1 or 2). Otherwise it waits,
@@ -211,9 +217,41 @@ releases one beat a cycle. After such a wait, ``tlp_ready`` stays low until
 the FIFO is empty, so that the next beat accepted starts from an empty FIFO
 and meets the nominal latency. Without this drain, a FIFO that is refilled
 as fast as it empties would keep its backlog, and every later line would be
-late by the backlog's length. The drain costs no throughput, because the head
-keeps the allocation stage busy with buffered beats while the input is
-stopped.
+late by the backlog's length.
+
+Up to the tolerated round trip (section "Entry-count loop") no wait on
+entries occurs, so the drain costs nothing there. Beyond it, each wait also
+costs the drain's refill, three cycles between the last buffered beat and
+the first new one in which the head has nothing to release. At depth 120 and
+a round trip of ``TRACKER_DEPTH`` - 12 (108 cycles), the random-address run
+of the testbench reaches 96.8% of one line a cycle (``make
+round-trip-probe``), against the 99.2% that the entry limit
+``TRACKER_DEPTH`` / (*R* + 13) allows.
+
+In the compact part a backlog behind the FIFO stops the input as well. Lines
+can fall behind in two places. After a hazard hold the check pointer catches
+up at one entry a cycle, while new lines are still allocated at one a cycle.
+After a credit stall of one target, its issue queue is served exactly as
+fast as new lines for it arrive, because one request leaves per cycle and a
+queue head goes before the bypass. At one line a cycle neither backlog would
+ever shrink, and every later line would be late by its length although it
+has a credit and no hazard. The drain after a wait on entries clears only
+the FIFO's own backlog, not one behind the FIFO.
+
+``tph_back_end`` therefore sets a flop, ``backlog``, in every cycle after
+one in which the check pointer lags allocation or a queue head with a credit
+waits. The check pointer lags (``check_lag`` in ``tph_hazard``) while a key
+is loaded and lines have been allocated behind it that are not yet taken
+into the key. A queue head waits (``head_waiting`` in ``tph_req_issue``)
+whenever the round-robin pick has a candidate, that is, a queue head whose
+target holds a credit. The back end is across the die, so ``tph_in_buffer``
+registers the flag again beside the west pins (``backlog_seen``). While
+``backlog_seen`` is high, the ``tlp_ready`` flop is held low and the drain
+is set, so the input resumes only once the backlog is gone and the FIFO is
+empty. For a condition in cycle *n*, ``backlog`` is high in cycle *n* + 1,
+``backlog_seen`` in *n* + 2 and ``tlp_ready`` is low from *n* + 3. Beats
+offered in cycles *n* to *n* + 2 can still be taken, and they join the
+backlog together with the lines already in the pipeline.
 
 Drops and framing
 ~~~~~~~~~~~~~~~~~
@@ -1194,16 +1232,43 @@ the two parts are compared on the same stimulus.
 Compact part at 1.0 GHz
 -----------------------
 
-``beamish_tph_compact`` is the power-recovered part's synthesized netlist,
-as synthesis wrote it, laid out again in a smaller outline. The die's next
-stepping packs the eight root ports closer, and the power-recovered part
-placed at 54.3% with no overflow at global route, so there was room to give
-back. Function, register map, clocks, modes, port budgets, kit, corners and
-power are the power-recovered part's, and so are the ports and the order of
-the pins along each edge. Only the outline and the pin positions change, so
-the abstract differs from release 1.1's in its size and pin positions alone.
-Equivalence is proved against the power-recovered part's netlist, since the
-part has no synthesis of its own.
+``beamish_tph_compact`` is the power-recovered part laid out again in a
+smaller outline, with the drain on a backlog behind the FIFO added to its
+RTL. The die's next stepping packs the eight root ports closer, and the
+power-recovered part placed at 54.3% with no overflow at global route, so
+there was room to give back. Register map, clocks, modes, port budgets, kit,
+corners and power are the power-recovered part's, and so are the function
+apart from that drain, the ports and the order of the pins along each edge.
+In the layout only the outline and the pin positions change, so the
+abstract differs from release 1.1's in its size and pin positions alone.
+The part's RTL is synthesized on its own, and the routed netlist is proved
+equivalent to that synthesized netlist.
+
+Backlog drain
+~~~~~~~~~~~~~
+
+The part's RTL is the power-recovered part's with one more patch after the
+existing ones, which adds the drain on a backlog behind the FIFO (section
+"Wait on entries and the drain"). No other part has it. Releases 1.0 to 1.5
+(``beamish_tph``, ``beamish_tph-eco``, ``beamish_tph-meco``,
+``beamish_tph_1g2``, ``beamish_tph_lp`` and release 1.5's compact layout)
+let such a backlog stand, and in the testbench's run ``latency_transient``
+they request the first line judged after the same-line pair 55 cycles after
+its beat was taken.
+
+On the compact part's RTL the locked testbench gives these figures.
+
+===================== ============================================== ==========================
+Run                   Figure                                         Result
+===================== ============================================== ==========================
+``latency_transient`` Longest latency after the same-line pair       7 cycles over 1,993 lines
+``latency_transient`` Longest latency after the 48-cycle credit      7 cycles over 1,993 lines
+                      stall of one target
+``workload``          Line rate and request latency                  100.000%, 9 cycles
+``random_addr``       Line rate                                      100.000%
+``hazards``           Longest latency                                7 cycles
+``shapes``            Longest latency                                9 cycles
+===================== ============================================== ==========================
 
 Outline
 ~~~~~~~
@@ -1319,29 +1384,33 @@ The self-checking testbench is written from this specification and
 round trip, reordering and credit grants are set per run. ``make bench``
 runs every test.
 
-=============== ===============================================================
-Test            What it drives
-=============== ===============================================================
-``workload``    Sustained interleaved streams at a round trip of *D* - 17,
-                responses split and combined. Reports ``line_rate_pct`` and
-                ``request_latency_cycles``
-``random``      Random TLPs, drops, orphan beats and APB accesses, with scarce
-                or plentiful credits and random round trips (seeds 1 and 2)
-``hazards``     Same-line writes and two streams whose signatures alias
-``shapes``      Unaligned, partial, multi-beat, malformed, poisoned and
-                zero-length TLPs
-``random_addr`` Random line addresses, hazard holds and the rate against the
-                false-match figure above
-``core_reset``  Core reset alone in mid-traffic with requests outstanding, and
-                at every beat of a TLP
-``apb_reset``   APB reset alone during traffic and register writes
-``both_reset``  Both resets together at random offsets, then both in
-                ``scan_mode``, where the block must work from the first edge
-                after release
-``apb_traffic`` Table and ``CTRL`` writes during traffic, and the latency after
-                a full tracker
-``stale``       Stale and reserved responses in traffic and when idle
-``counters``    Counter saturation and clearing
-=============== ===============================================================
+===================== ===============================================================
+Test                  What it drives
+===================== ===============================================================
+``workload``          Sustained interleaved streams at a round trip of *D* - 17,
+                      responses split and combined. Reports ``line_rate_pct`` and
+                      ``request_latency_cycles``
+``random``            Random TLPs, drops, orphan beats and APB accesses, with scarce
+                      or plentiful credits and random round trips (seeds 1 and 2)
+``hazards``           Same-line writes and two streams whose signatures alias
+``shapes``            Unaligned, partial, multi-beat, malformed, poisoned and
+                      zero-length TLPs
+``random_addr``       Random line addresses, hazard holds and the rate against the
+                      false-match figure above
+``core_reset``        Core reset alone in mid-traffic with requests outstanding, and
+                      at every beat of a TLP
+``apb_reset``         APB reset alone during traffic and register writes
+``both_reset``        Both resets together at random offsets, then both in
+                      ``scan_mode``, where the block must work from the first edge
+                      after release
+``apb_traffic``       Table and ``CTRL`` writes during traffic, and the latency after
+                      a full tracker
+``stale``             Stale and reserved responses in traffic and when idle
+``counters``          Counter saturation and clearing
+``latency_transient`` Single-line TLPs to four targets at one line a cycle, through
+                      a same-line pair and then a 48-cycle credit stall of one
+                      target. Lines taken from 600 cycles after each are held to
+                      the latency limit
+===================== ===============================================================
 
 Every reset test applies the reset at the minimum length from a random phase.
