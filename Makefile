@@ -8,6 +8,7 @@ all: place
 
 include tools/tools.mk
 -include tb/tb.mk
+-include tests/round_trip.mk
 -include model/model.mk
 -include flow/flow.mk
 -include flow/meco.mk
