@@ -425,8 +425,8 @@ Compact part
 The compact part, ``beamish_tph_compact``, lays the power-recovered part's
 netlist out again in an outline sized for 65% utilization
 (*Beamish-TPH specification*, section "Compact part at 1.0 GHz"). Rows C1 to
-C5 of this section are the findings on its plan, each with the run that
-answers it. They are not the rows of the same names under revision 1.2.
+C8 of this section are the findings on its plan and on the drain that
+release 1.6 adds, each with the run that answers it. They are not the rows of the same names under revision 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -492,3 +492,30 @@ answers it. They are not the rows of the same names under revision 1.2.
        Run r24: ``make signoff`` took 9,191 s for six configurations
        (7,919 s for five in run r22), and the compact part's release run
        965 s.
+   * - C6
+     - At one line a cycle, the lines behind a hazard hold or in an issue
+       queue after a credit stall are served exactly as fast as new ones
+       arrive, so the backlog never shrinks and every later line misses
+       the request latency.
+     - High
+     - The compact part's RTL holds ``tlp_ready`` low while the check
+       pointer lags allocation or a queue head with a credit waits, and
+       then until the FIFO is empty (``eco/latency_drain.patch``).
+     - Run r25: ``latency_transient`` passes on the compact part (at most
+       7 cycles after each transient) and fails on every earlier part
+       (55 cycles), whose rows stay in ``tb/pending``.
+   * - C7
+     - The locked testbench's thirteenth run exceeds sign-off's limit of
+       twelve bench runs.
+     - Medium
+     - Keep every run, list the design check's item as a ``tool:`` row, and
+       let an own check stand in.
+     - ``make bench-runs-check`` and its five bad inputs, in CI. The
+       compact part ends SIGNOFF OPEN on that row alone (run r25).
+   * - C8
+     - Beats taken before ``tlp_ready`` falls, three cycles after a backlog
+       forms, join it.
+     - Low
+     - Listed as open; the testbench exempts 600 cycles after each
+       transient.
+     - Not measured.

@@ -532,13 +532,13 @@ What changes for the chip
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 =================================== ============================= =============================
-Item                                Power-recovered part (r21)    Compact part (r23)
+Item                                Power-recovered part (r21)    Compact part (r25)
 =================================== ============================= =============================
 Die                                 205.20 x 120.69 um            187.92 x 110.43 um
 Die area                            24,766 um2                    20,752 um2
 West edge pitch of the TLP pins     0.181 um                      0.165 um
 East edge pitch of the mesh pins    0.171 um                      0.156 um
-Static IR drop, worst rail          0.30%                         0.45%
+Static IR drop, worst rail          0.30%                         0.40%
 Spare cells                         1,200 in 50 clusters          1,056 in 44 clusters
 =================================== ============================= =============================
 
@@ -549,33 +549,33 @@ shrink. The abstract's pins match release 1.1's by name, edge and order
 (``make compact-own-checks``). The grid keeps its layers, straps and pitch,
 and its M9 straps are again the block's supply pins.
 
-The clock check of run r23 gives these insertion delays, and the macro
-clock pins sit between 55 ps before and 48 ps after the register mean at SS
-(31 ps before to 24 ps after at FF):
+The clock check of run r25 gives these insertion delays, and the macro
+clock pins sit between 50 ps before and 35 ps after the register mean at SS
+(35 ps before to 17 ps after at FF):
 
 ============ ====== =========================== =======
 Clock        Corner Insertion, first to last    Skew
 ============ ====== =========================== =======
-``clk_core`` SS     304 to 354 ps, mean 318 ps  50 ps
-``clk_core`` TT     210 to 245 ps, mean 222 ps  35 ps
-``clk_core`` FF     156 to 185 ps, mean 168 ps  29 ps
-``clk_apb``  SS     124 to 126 ps, mean 125 ps  2 ps
-``clk_apb``  TT     89 to 91 ps, mean 90 ps     2 ps
-``clk_apb``  FF     69 to 71 ps, mean 70 ps     2 ps
+``clk_core`` SS     311 to 371 ps, mean 331 ps  59 ps
+``clk_core`` TT     224 to 259 ps, mean 237 ps  34 ps
+``clk_core`` FF     172 to 197 ps, mean 184 ps  26 ps
+``clk_apb``  SS     127 to 129 ps, mean 128 ps  3 ps
+``clk_apb``  TT     91 to 94 ps, mean 93 ps     3 ps
+``clk_apb``  FF     71 to 74 ps, mean 73 ps     3 ps
 ============ ====== =========================== =======
 
 The views are the same set as the power-recovered part's, built from the
 compact part's routed database into ``build/compact/handoff/``, and they
-must not be mixed with another part's. In run r23 they gave a fastest
-``clk_core`` clock-to-output of 366.0, 258.0 and 196.8 ps at SS, TT and
+must not be mixed with another part's. In run r25 they gave a fastest
+``clk_core`` clock-to-output of 400.8, 287.0 and 218.0 ps at SS, TT and
 FF, and, timed with the ports undriven:
 
 ====== ============ ===========
 Corner Setup worst  Hold worst
 ====== ============ ===========
-SS     +33.0 ps     +5.4 ps
-TT     +154.4 ps    +7.6 ps
-FF     +191.4 ps    +8.7 ps
+SS     +69.3 ps     +5.2 ps
+TT     +148.4 ps    +6.3 ps
+FF     +186.8 ps    +5.0 ps
 ====== ============ ===========
 
 What stays
@@ -584,8 +584,8 @@ What stays
 - The ports, their edges, layers and order. Sign-off compares the ports and
   the pin order with release 1.1's layout.
 - The clocks, port delays and budgets of the 1.0 GHz part.
-- The power: 62.9 mW in sign-off's workload run and 4.96 mW at idle, with
-  no macro clock pin toggling.
+- The power: 62.9 mW in sign-off's workload run and 5.10 mW at idle, with
+  no macro clock pin toggling (run r25).
 - The function and the register map of the power-recovered part, and its
   cycle behaviour apart from ``tlp_ready`` during a backlog.
 - The scan ports and their use. The chains are stitched from the compact

@@ -275,11 +275,72 @@ and ``slot_made`` gets an extra bench (``tests/slot_made_tb.sv``) of the
 power-recovered and compact configurations, with which sign-off's mutants
 check caught it (17 of 20 in control logic outside a release).
 
+Release 1.6
+-----------
+
+Release 1.6 is the compact part with a drain on a backlog behind the input
+FIFO. The locked testbench gained the run ``latency_transient``, which
+streams single-line TLPs at one line a cycle through a same-line pair and a
+48-cycle credit stall of one target and holds every line taken 600 cycles
+after each to the 9-cycle request latency. Every released RTL fails it: the
+first line judged after the pair is requested 55 cycles after its beat was
+taken, because the check pointer after a hazard hold, and an issue queue
+after a credit stall, are served exactly as fast as new lines arrive and
+nothing stops the input for them (*Beamish-TPH specification*, section
+"Wait on entries and the drain"). ``eco/latency_drain.patch``, applied
+after the power-recovered part's patch, registers a backlog flag in the
+back end and again beside the west pins, and holds ``tlp_ready`` low while
+it stands and then until the FIFO is empty. The compact part takes the
+mended RTL, synthesized on its own, and its layout was made again with the
+compact flow unchanged. The earlier parts keep their RTL and layouts.
+
+Run r25 (layout of commit ae6a9db) gave SIGNOFF OPEN: 28 checks passed, and
+the only open item is the design check's count of bench runs, which allows
+twelve where the locked testbench now has thirteen. That item is a
+``tool:`` row of ``tb/pending``, and ``make bench-runs-check`` stands in
+for it. Setup is +44.7 ps at SS, hold +10.3 ps at FF, power 62.9 mW and
+5.10 mW at idle, IR drop 0.40%, cell area 9,204 um2. ``latency_transient``
+passes with at most 7 cycles after each transient, and every own check
+passed with its bad inputs caught (``runs/r25_latency_drain.rst``).
+
 Open items in detail
 --------------------
 
-The sign-off pending list, ``tb/pending``, is empty. The items below are
-open or weak.
+``tb/pending`` holds four rows. Three are ``latency_transient`` for the
+parts without the drain, narrowed from the locked row: ``beamish_tph``
+(base, ECO and revision 1.2), ``beamish_tph_1g2`` and ``beamish_tph_lp``.
+The fourth is the ``tool:`` row for the design check's count of bench
+runs, on every configuration. The items below are open or weak.
+
+**Sign-off's count of bench runs.** The sign-off command's design check
+allows at most twelve bench runs. The locked testbench's new run
+``latency_transient`` is a thirteenth in every design description, and
+leaving any run out would weaken the bench, so the item fails on the count
+alone on all six configurations. No configuration can reach SIGNOFF PASS,
+and a ``--release`` run, in which nothing may be open, cannot pass either.
+``make bench-runs-check`` stands in: each run of every description names one
+test that the locked testbench dispatches, none is listed twice, and the
+base runs take 9.3 s together against the 40 s that sign-off asks for. Its
+five bad inputs are caught.
+
+**The request latency of releases 1.0 to 1.5.** Their RTL has no drain
+behind the FIFO. After a same-line pair, or a credit stall of one target,
+in a stream at one line a cycle, every later line is late by the backlog's
+length until the root port pauses, 55 cycles in ``latency_transient``.
+Their RTL and layouts are released and are not changed.
+
+**Lines caught by a forming backlog.** The flag reaches ``tlp_ready`` three
+cycles after the backlog forms, so beats taken in that cycle and the two
+after it, and the lines already between the FIFO and the tracker, join the
+backlog and are late. After a credit stall some of them have a credit and
+no hazard. The testbench exempts the 600 cycles after each transient, so
+this is not measured. The flag also rises on every queue pick, a single one
+in ordinary traffic included, which left the bench's rates unchanged.
+
+**Mutants in the drain.** Sign-off's mutants check drew none inside the
+drain's new lines in run r25. The RTL without the drain, which is the flag
+held low, fails ``latency_transient``; a flag held high would keep
+``tlp_ready`` low and stop every run.
 
 **Release 1.5.** ``make signoff`` on a clean clone of commit 9dc9479 took
 9,191 s (planned 9,500 s), and the compact part's release run passed in
@@ -323,10 +384,13 @@ slowed a tree net and put 17 TLP port registers up to 103 ps after the
 mean, against sign-off's 50 ps. Sign-off's timing passes with the shared
 buffers.
 
-**Setup margin of the compact part.** The part closes at +30.1 ps of setup
-at SS (run r23), 17 ps less than the power-recovered part, on a west-edge
-input into ``u_in_buffer.address_dws``. Its west region is 70% full at
-placement against 51%. The cause was not traced further.
+**Setup margin of the compact part.** Release 1.5's layout closed at
++30.1 ps of setup at SS (run r23), 17 ps less than the power-recovered
+part, on a west-edge input into ``u_in_buffer.address_dws``, with its west
+region 70% full at placement against 51%. Release 1.6's layout, with the
+same flow and 59 more cells, closes at +44.7 ps on a west-edge input into
+``u_in_buffer.st_be`` (run r25). The cause of the 15 ps between two
+layouts of almost the same netlist was not traced.
 
 **Region densities of the compact part.** The region map gave one
 placement density target, not a target per region. The placer then put the

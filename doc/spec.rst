@@ -1256,7 +1256,8 @@ let such a backlog stand, and in the testbench's run ``latency_transient``
 they request the first line judged after the same-line pair 55 cycles after
 its beat was taken.
 
-On the compact part's RTL the locked testbench gives these figures.
+On the compact part's RTL the locked testbench gives these figures in the
+bench of sign-off's run r25.
 
 ===================== ============================================== ==========================
 Run                   Figure                                         Result
@@ -1264,7 +1265,7 @@ Run                   Figure                                         Result
 ``latency_transient`` Longest latency after the same-line pair       7 cycles over 1,993 lines
 ``latency_transient`` Longest latency after the 48-cycle credit      7 cycles over 1,993 lines
                       stall of one target
-``workload``          Line rate and request latency                  100.000%, 9 cycles
+``workload``          Line rate and request latency                  99.98%, 9 cycles
 ``random_addr``       Line rate                                      100.000%
 ``hazards``           Longest latency                                7 cycles
 ``shapes``            Longest latency                                9 cycles

@@ -46,10 +46,12 @@ r21    d382ce7  power-recovered part,     +47.5 (6) 0        +8.2 (6)  0        
                 3 layouts, ``--record``
 r22    4154ec5  clean ``make signoff``,   +47.5 (6) 0        +8.2 (6)  0        0        9,163 (6)   ``r22_release.rst``
                 release 1.4, all five
-r23    ba14ce4  compact part, 6 layouts,   +30.1 (7) 0        +13.7 (7) 0        0        9,247 (7)   ``r23_compact_first_trial.rst``
+r23    ba14ce4  compact part, 6 layouts,  +30.1 (7) 0        +13.7 (7) 0        0        9,247 (7)   ``r23_compact_first_trial.rst``
                 ``--record``
 r24    9dc9479  clean ``make signoff``,   +30.1 (7) 0        +13.7 (7) 0        0        9,247 (7)   ``r24_release.rst``
                 release 1.5, all six
+r25    ae6a9db  compact part with the     +44.7 (7) 0        +10.3 (7) 0        0        9,204 (7)   ``r25_latency_drain.rst``
+                drain, ``--record``
 ====== ======== ========================= ========= ======== ========= ======== ======== =========== =====================================
 
 (1) OpenSTA on the unbuffered netlist; the synthesis estimate read 0 ps.
