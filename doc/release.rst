@@ -306,11 +306,14 @@ passed with its bad inputs caught (``runs/r25_latency_drain.rst``).
 Open items in detail
 --------------------
 
-``tb/pending`` holds four rows. Three are ``latency_transient`` for the
-parts without the drain, narrowed from the locked row: ``beamish_tph``
-(base, ECO and revision 1.2), ``beamish_tph_1g2`` and ``beamish_tph_lp``.
-The fourth is the ``tool:`` row for the design check's count of bench
-runs, on every configuration. The items below are open or weak.
+``tb/pending`` holds the ``tool:`` row for the design check's count of
+bench runs, on every configuration, and four rows for each part without
+the drain, ``beamish_tph`` (base, ECO and revision 1.2),
+``beamish_tph_1g2`` and ``beamish_tph_lp``: ``latency_transient`` in the
+bench, narrowed from the locked row, the same run in the gate-level runs
+on the synthesized and the routed netlist, and the coverage and mutants
+checks. Those two need every bench run to pass, so they end in an error
+on those parts and cannot be judged. The items below are open or weak.
 
 **Sign-off's count of bench runs.** The sign-off command's design check
 allows at most twelve bench runs. The locked testbench's new run
@@ -327,7 +330,10 @@ five bad inputs are caught.
 behind the FIFO. After a same-line pair, or a credit stall of one target,
 in a stream at one line a cycle, every later line is late by the backlog's
 length until the root port pauses, 55 cycles in ``latency_transient``.
-Their RTL and layouts are released and are not changed.
+Their RTL and layouts are released and are not changed. While the run
+fails, sign-off's coverage and mutants checks cannot be judged on releases
+1.0 to 1.4, in CI and in ``make signoff``, and their earlier figures (runs
+r13 to r22) are the last ones.
 
 **Lines caught by a forming backlog.** The flag reaches ``tlp_ready`` three
 cycles after the backlog forms, so beats taken in that cycle and the two
