@@ -303,6 +303,18 @@ for it. Setup is +44.7 ps at SS, hold +10.3 ps at FF, power 62.9 mW and
 passes with at most 7 cycles after each transient, and every own check
 passed with its bad inputs caught (``runs/r25_latency_drain.rst``).
 
+Release 1.6 is commit 57f8bf5. In run r26, a clean clone of it beside the
+locked limits ran ``make signoff`` (10,342 s), which ended SIGNOFF OPEN on
+all six configurations, each on its rows of ``tb/pending`` alone. Every own
+check passed, each bad input was caught, and ``record`` passed against
+runs r15, r17, r19, r21 and r25. ``make rebuilt-same`` found the five
+earlier layouts equal to a build of release 1.5's commit made the same
+day. ``signoff run --release`` on ``beamish_tph_compact`` ended SIGNOFF
+FAIL on the count of bench runs alone (1,072 s), with the other 29 checks
+passing. A release run counts an open item as failed, so none can pass
+while the ``tool:`` row stands. ``.ci/run`` passed on a clean clone with
+an empty HOME in 1,493 s (``runs/r26_release.rst``).
+
 Open items in detail
 --------------------
 

@@ -52,6 +52,8 @@ r24    9dc9479  clean ``make signoff``,   +30.1 (7) 0        +13.7 (7) 0        
                 release 1.5, all six
 r25    ae6a9db  compact part with the     +44.7 (7) 0        +10.3 (7) 0        0        9,204 (7)   ``r25_latency_drain.rst``
                 drain, ``--record``
+r26    57f8bf5  clean ``make signoff``,   +44.7 (7) 0        +10.3 (7) 0        0        9,204 (7)   ``r26_release.rst``
+                release 1.6, all six open
 ====== ======== ========================= ========= ======== ========= ======== ======== =========== =====================================
 
 (1) OpenSTA on the unbuffered netlist; the synthesis estimate read 0 ps.
