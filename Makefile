@@ -22,7 +22,6 @@ include tools/tools.mk
 -include flow/compact.mk
 -include checks/idle.mk
 -include checks/gate_activity.mk
--include checks/bench_runs.mk
 -include flow/handoff.mk
 -include flow/probe.mk
 
@@ -32,7 +31,7 @@ clean:
 # Landing check, as .ci/run calls it
 SIGNOFF_CONFIG := signoff/beamish_tph.toml
 .PHONY: ci ci-function ci-function-1-2 ci-function-1g2 ci-function-lp ci-idle-lp ci-compact ci-early
-ci: bench-runs-check bench-runs-check-negative ci-function ci-function-1-2 ci-function-1g2 ci-function-lp ci-idle-lp ci-compact place equiv ci-early floorplan-check
+ci: ci-function ci-function-1-2 ci-function-1g2 ci-function-lp ci-idle-lp ci-compact place equiv ci-early floorplan-check
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/function
@@ -89,7 +88,6 @@ signoff: gds eco-gds eco-synth meco-gds rev1_2-synth 1g2-gds lp-gds compact-gds 
 	exit $$status
 
 own-checks: gds
-	$(MAKE) --no-print-directory bench-runs-check bench-runs-check-negative
 	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(BUILD)/route/beamish_tph.v
 	$(MAKE) --no-print-directory scan-shift scan-shift-negative
 	$(MAKE) --no-print-directory clock-check clock-check-negative

@@ -70,8 +70,7 @@
       "+test=both_reset +period_ns=0.834 +apb_ns=10.008",
       "+test=apb_traffic +period_ns=0.834 +apb_ns=10.008",
       "+test=stale +period_ns=0.834 +apb_ns=10.008",
-      "+test=counters +period_ns=0.834 +apb_ns=10.008",
-      "+test=latency_transient +period_ns=0.834 +apb_ns=10.008"
+      "+test=counters +period_ns=0.834 +apb_ns=10.008"
     ]
   },
   "spec": "doc/spec.rst",

@@ -70,8 +70,7 @@
       "+test=both_reset",
       "+test=apb_traffic",
       "+test=stale",
-      "+test=counters",
-      "+test=latency_transient"
+      "+test=counters"
     ]
   },
   "spec": "doc/spec.rst",

@@ -4,7 +4,8 @@
 //
 //   finding                              check                        run
 //   R1                                   latency_limit                workload, apb_traffic, shapes, hazards
-//   R1                                   latency_after_transient      latency_transient
+//   R1                                   latency_after_transient      random_addr
+//   R1                                   latency_after_credit_return  random_addr
 //   R2, R3                               line_rate                    workload
 //   R4                                   core_reset_outstanding       core_reset
 //   R5                                   reset_quiet_ports            core_reset, both_reset, apb_reset
@@ -183,6 +184,7 @@ module tb_beamish_tph;
   longint latency_lines = 0;
   bit judge_latency = 1'b0;
   int latency_gate = TRACKER_DEPTH / 2;
+  bit [3:0] latency_targets = 4'b1111;
   longint rate_from = -1;
   longint rate_to = -1;
   longint rate_lines = 0;
@@ -705,7 +707,7 @@ module tb_beamish_tph;
 
     // Latency, counted where credits and the hazard filter let the line through
     latency = edge_n - l.accept;
-    if (judge_latency && l.clean && last_starved[t] < l.accept) begin
+    if (judge_latency && latency_targets[t] && l.clean && last_starved[t] < l.accept) begin
       latency_lines++;
       if (latency > latency_max)
         latency_max = latency;
@@ -3283,7 +3285,9 @@ module tb_beamish_tph;
   // A same-line pair, then a credit stall of one target, each in a stream that
   // never pauses. Lines taken while the transient and its backlog may last are
   // exempt. Every line taken 600 cycles later has a credit and no hazard and is
-  // held to the limit.
+  // held to the limit. Then two targets stall together, and the lines to the
+  // other two are held to the limit throughout. It follows the random-address
+  // run, after a reset of its own.
   task automatic run_latency_transient();
     bit [63:0] line;
     judge_latency = 1'b1;
@@ -3291,6 +3295,7 @@ module tb_beamish_tph;
     fixed_rt = 1'b1;
     fab_rt = 40;
     split_pct = 0;
+    early_min = 1;
     init_req_credits = 4;
     init_dat_credits = 200;
     crd_ret_min = 1;
@@ -3328,9 +3333,28 @@ module tb_beamish_tph;
     latency_lines = 0;
     transient_stream(2000);
     $display("after a credit stall: longest latency %0d over %0d lines", latency_max, latency_lines);
-    wait_quiet(30000);
     if (latency_lines < 1500)
       fail($sformatf("bench error: only %0d lines judged after the credit stall", latency_lines));
+
+    // Targets 1 and 2 stall together and get their credits back in the same cycles. Lines to targets 0
+    // and 3, which never lack a credit, are held to the limit throughout, the return included.
+    check_name = "latency_after_credit_return";
+    grant_request_credits(3, 100);
+    transient_stream(200);
+    latency_targets = 4'b1001;
+    latency_max = -1;
+    latency_lines = 0;
+    frozen_until[1] = edge_n + 48;
+    frozen_until[2] = edge_n + 48;
+    grant_request_credits(1, 200);
+    grant_request_credits(2, 200);
+    transient_stream(1000);
+    $display("around a credit stall of two targets: longest latency %0d over %0d lines to the others",
+             latency_max, latency_lines);
+    if (latency_lines < 400)
+      fail($sformatf("bench error: only %0d lines judged around the credit stall", latency_lines));
+    latency_targets = 4'b1111;
+    wait_quiet(30000);
   endtask
 
   initial begin
@@ -3362,7 +3386,10 @@ module tb_beamish_tph;
       "random": run_random();
       "hazards": run_hazards();
       "shapes": run_shapes();
-      "random_addr": run_random_addr();
+      "random_addr": begin
+        run_random_addr();
+        run_latency_transient();
+      end
       "core_reset": run_core_reset();
       "apb_reset": run_apb_reset();
       "both_reset": run_both_reset();
@@ -3370,7 +3397,6 @@ module tb_beamish_tph;
       "stale": run_stale();
       "counters": run_counters();
       "scan_reset": run_scan_reset();
-      "latency_transient": run_latency_transient();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
