@@ -1,10 +1,10 @@
 # The compact part's RTL: the power-recovered part's patched copy with
-# eco/latency_drain.patch applied after it, in a copy of its own, and that
-# copy synthesized at 1.0 ns on the updated kit
+# eco/latency_drain.patch and then eco/fresh_first.patch applied after it, in
+# a copy of its own, and that copy synthesized at 1.0 ns on the updated kit
 
 COMPACT_SRC = $(BUILD)/compact/src
 COMPACT_SYN_DIR = $(BUILD)/compact/syn
-COMPACT_SOURCES := eco/latency_drain.patch
+COMPACT_SOURCES := eco/latency_drain.patch eco/fresh_first.patch
 
 .PHONY: compact-rtl compact-synth compact-bench
 
@@ -21,6 +21,7 @@ $(COMPACT_SRC)/tree.sha256: $(COMPACT_SRC)/sources.sha256
 	@cp -r $(LP_SRC)/rtl $(LP_SRC)/tb $(LP_SRC)/macros $(LP_SRC)/constraints $(LP_SRC)/tools $(LP_SRC)/design.json \
 		$(COMPACT_SRC)/
 	@patch --quiet --batch -p1 -d $(COMPACT_SRC) < eco/latency_drain.patch
+	@patch --quiet --batch -p1 -d $(COMPACT_SRC) < eco/fresh_first.patch
 	@cd $(COMPACT_SRC) && sha256sum rtl/*.v tb/*.sv > tree.sha256.new && mv tree.sha256.new tree.sha256
 	@echo "compact: patched copy in $(COMPACT_SRC)"
 
