@@ -17,6 +17,8 @@ include tools/tools.mk
 -include eco/rev1_2.mk
 -include eco/lp.mk
 -include eco/compact.mk
+-include tests/credit_return.mk
+-include tests/round_robin.mk
 -include flow/1g2.mk
 -include flow/lp.mk
 -include flow/compact.mk
@@ -60,11 +62,14 @@ ci-idle-lp: lp-idle-rtl
 	@$(MAKE) --no-print-directory lp-gate-activity lp-gate-activity-negative
 
 # The compact part's lock, design and bench, and mutants and coverage on its
-# RTL, which is the power-recovered part's with the backlog drain; its
-# gate-activity run with the tracker faults
+# RTL, which is the power-recovered part's with the backlog drain and the
+# fresh-line priority; its gate-activity run with the tracker faults, the
+# credit-return probe and the round-robin bench, each with its negative
 ci-compact: compact-rtl kit
 	signoff run signoff/beamish_tph_compact.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/compact
 	@$(MAKE) --no-print-directory compact-gate-activity compact-gate-activity-negative
+	@$(MAKE) --no-print-directory credit-return-probe credit-return-probe-negative
+	@$(MAKE) --no-print-directory round-robin round-robin-negative
 
 ci-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/beamish_tph.def --out $(BUILD)/ci/early

@@ -75,6 +75,8 @@ compact-own-checks: compact-gds kit
 	$(MAKE) --no-print-directory compact-handoff-check compact-handoff-check-negative
 	$(MAKE) --no-print-directory compact-idle
 	$(MAKE) --no-print-directory compact-gate-activity compact-gate-activity-negative
+	$(MAKE) --no-print-directory credit-return-probe credit-return-probe-negative
+	$(MAKE) --no-print-directory round-robin round-robin-negative
 
 # The routed netlist against the part's synthesized netlist, in functional
 # mode

@@ -74,9 +74,16 @@ top = "slot_made_tb"
 files = ["macros/fakeram7_256x32.v", "macros/fakeregfile_128x64.v", "tests/slot_made_tb.sv"]
 plusargs = ["+test=slot_made"]
 
-# Mutants in the modules that the power-recovered part's patch and the drain
-# patch change; the others are revision 1.2's as they stand, and its
-# configuration draws mutants from them.
+# Round-robin order of queue heads, also around a cycle that a fresh line
+# takes ahead of them
+[[extra_bench]]
+top = "round_robin_tb"
+files = ["macros/fakeram7_256x32.v", "macros/fakeregfile_128x64.v", "tests/round_robin_tb.sv"]
+plusargs = ["+test=round_robin"]
+
+# Mutants in the modules that the power-recovered part's patch, the drain
+# patch and the fresh-line patch change; the others are revision 1.2's as they
+# stand, and its configuration draws mutants from them.
 [[mutants.keep]]
 module = "tph_reset_sync"
 reason = "unchanged from revision 1.2, whose mutants are drawn in its own run"
