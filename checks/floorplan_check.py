@@ -374,7 +374,9 @@ def main():
 
     def reaches(net, target, depth=12, inverted=False):
         # Follows the buffers and inverter pairs that repair may have put on a
-        # scan path. An odd count of inverters would break the listed polarity.
+        # scan path, clock inverters included, which repair also takes for a
+        # wide data net. An odd count of inverters would break the listed
+        # polarity.
         # Hold repair put six delay cells and the port buffer between the last
         # flop of one chain and its scan_out pin, so the search goes 12 deep.
         # A flop of a metal fix has no scan input: its scan multiplexer is an
@@ -385,9 +387,9 @@ def main():
             if not depth or inst not in components:
                 continue
             master = components[inst]["master"]
-            if pin == "A" and re.match(r"BUF|HB|INV", master):
+            if pin == "A" and re.match(r"BUF|HB|INV|CKINV", master):
                 output = driver_net.get((inst, "Y"))
-                if reaches(output, target, depth - 1, inverted ^ master.startswith("INV")):
+                if reaches(output, target, depth - 1, inverted ^ bool(re.match(r"(CK)?INV", master))):
                     return True
             if pin == "A2" and master.startswith("AOI22") \
                     and str(driver_net.get((inst, "A1"), "")).startswith("scan_en"):

@@ -46,6 +46,16 @@ def unbalance(lines, text):
     return spoiled
 
 
+def swap_chain_order(lines, text):
+    spoiled = list(lines)
+    members = [i for i, line in enumerate(spoiled) if line.startswith("3 ")]
+    first, second = members[10], members[11]
+    a, b = spoiled[first].split(), spoiled[second].split()
+    spoiled[first] = f"{a[0]} {a[1]} {a[2]} {b[3]}\n"
+    spoiled[second] = f"{b[0]} {b[1]} {b[2]} {a[3]}\n"
+    return spoiled
+
+
 CASES = [
     ("macro rotated", rotate_macro, None, "macro orientation"),
     ("halo removed", drop_halo, None, "macro halos"),
@@ -53,6 +63,7 @@ CASES = [
     ("flops widened", widen_flops, None, "utilization"),
     ("synchronizer in a chain", None, chain_synchronizer, "no synchronizer in a chain"),
     ("chains unbalanced", None, unbalance, "balanced chains"),
+    ("two flops of a chain swapped in the list", None, swap_chain_order, "chains wired"),
 ]
 
 
