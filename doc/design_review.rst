@@ -511,11 +511,45 @@ release 1.6 adds, each with the run that answers it. They are not the rows of th
      - Keep every run, list the design check's item as a ``tool:`` row, and
        let an own check stand in.
      - ``make bench-runs-check`` and its five bad inputs, in CI. The
-       compact part ends SIGNOFF OPEN on that row alone (run r25).
+       compact part ended SIGNOFF OPEN on that row alone (run r25). The
+       locked testbench now runs the transients at the end of
+       ``random_addr``, every description has twelve runs, the design
+       check passes (run r27), and the row and its stand-in are gone.
    * - C8
      - Beats taken before ``tlp_ready`` falls, three cycles after a backlog
-       forms, join it.
-     - Low
-     - Listed as open; the testbench exempts 600 cycles after each
-       transient.
-     - Not measured.
+       forms, join it. After the credit return of two stalled targets,
+       lines to the other targets then wait behind the stalled queues'
+       heads.
+     - High
+     - The compact part's request issue gives the request register to a
+       fresh line that can pass its empty queue, and holds the queue pick
+       back for it on flops alone (``eco/fresh_first.patch``). Lines to a
+       target whose queue still holds lines stay in posted order and are
+       listed as open.
+     - Run r27: ``random_addr`` passes with at most 7 cycles for lines to
+       targets 0 and 3 around the credit return of targets 1 and 2 (10
+       cycles on release 1.6's RTL). ``make credit-return-probe`` gives 7
+       cycles with three targets stalled and with one, and its negative
+       fails at 10 cycles on the RTL without the priority.
+   * - C9
+     - The new decision runs from the hazard filter's flops through the
+       queue pick to the request macro's read address, a path that did not
+       exist before.
+     - Medium
+     - Only flops feed it (``check_valid``, ``key_fresh``, ``held``,
+       ``key_target``, the queue heads' valid bits and the credit counts),
+       not the compare result.
+     - Run r27: sign-off's setup at SS passes with +53.1 ps at worst, on a
+       west-edge input, so the new path has at least that much. Its own
+       slack was not reported.
+   * - C10
+     - Queue heads now wait for cycles that no fresh line needs, and a
+       mutant of the round-robin mask survives the locked bench.
+     - Medium
+     - The drain stops the input while a head with a credit waits, so the
+       freed cycles come. A bench of the project's own checks the heads'
+       order at the pins, also around a cycle taken by a fresh line.
+     - Run r27: every bench run drains, and ``tests/round_robin_tb.sv``,
+       an extra bench of the compact configuration, catches mutant 101
+       (``make round-robin-negative``). The Murphi model was not run with
+       the new priority.

@@ -523,7 +523,8 @@ Compact part
 
 The compact part, ``beamish_tph_compact``, is the power-recovered part laid
 out again in a smaller die, for a stepping that packs the eight root ports
-closer. For the chip the size and the pin positions change, and
+closer. For the chip the size and the pin positions change. A line that can
+pass its empty issue queue is requested ahead of waiting queue heads, and
 ``tlp_ready`` also falls while lines stand in a backlog behind the input
 FIFO, so that the request latency holds after a hazard hold or a credit
 stall (*Beamish-TPH interface*, section "Compact part").
@@ -532,13 +533,13 @@ What changes for the chip
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 =================================== ============================= =============================
-Item                                Power-recovered part (r21)    Compact part (r25)
+Item                                Power-recovered part (r21)    Compact part (r27)
 =================================== ============================= =============================
 Die                                 205.20 x 120.69 um            187.92 x 110.43 um
 Die area                            24,766 um2                    20,752 um2
 West edge pitch of the TLP pins     0.181 um                      0.165 um
 East edge pitch of the mesh pins    0.171 um                      0.156 um
-Static IR drop, worst rail          0.30%                         0.40%
+Static IR drop, worst rail          0.30%                         0.41%
 Spare cells                         1,200 in 50 clusters          1,056 in 44 clusters
 =================================== ============================= =============================
 
@@ -549,33 +550,33 @@ shrink. The abstract's pins match release 1.1's by name, edge and order
 (``make compact-own-checks``). The grid keeps its layers, straps and pitch,
 and its M9 straps are again the block's supply pins.
 
-The clock check of run r25 gives these insertion delays, and the macro
-clock pins sit between 50 ps before and 35 ps after the register mean at SS
-(35 ps before to 17 ps after at FF):
+The clock check of run r27 gives these insertion delays, and the macro
+clock pins sit between 42 ps before and 42 ps after the register mean at SS
+(23 ps before to 19 ps after at FF):
 
 ============ ====== =========================== =======
 Clock        Corner Insertion, first to last    Skew
 ============ ====== =========================== =======
-``clk_core`` SS     311 to 371 ps, mean 331 ps  59 ps
-``clk_core`` TT     224 to 259 ps, mean 237 ps  34 ps
-``clk_core`` FF     172 to 197 ps, mean 184 ps  26 ps
-``clk_apb``  SS     127 to 129 ps, mean 128 ps  3 ps
-``clk_apb``  TT     91 to 94 ps, mean 93 ps     3 ps
-``clk_apb``  FF     71 to 74 ps, mean 73 ps     3 ps
+``clk_core`` SS     324 to 373 ps, mean 339 ps  49 ps
+``clk_core`` TT     223 to 257 ps, mean 235 ps  34 ps
+``clk_core`` FF     167 to 196 ps, mean 177 ps  29 ps
+``clk_apb``  SS     135 to 137 ps, mean 136 ps  2 ps
+``clk_apb``  TT     97 to 99 ps, mean 98 ps     2 ps
+``clk_apb``  FF     76 to 78 ps, mean 77 ps     2 ps
 ============ ====== =========================== =======
 
 The views are the same set as the power-recovered part's, built from the
 compact part's routed database into ``build/compact/handoff/``, and they
-must not be mixed with another part's. In run r25 they gave a fastest
-``clk_core`` clock-to-output of 400.8, 287.0 and 218.0 ps at SS, TT and
+must not be mixed with another part's. In run r27 they gave a fastest
+``clk_core`` clock-to-output of 374.3, 263.1 and 199.2 ps at SS, TT and
 FF, and, timed with the ports undriven:
 
 ====== ============ ===========
 Corner Setup worst  Hold worst
 ====== ============ ===========
-SS     +69.3 ps     +5.2 ps
-TT     +148.4 ps    +6.3 ps
-FF     +186.8 ps    +5.0 ps
+SS     +81.1 ps     +13.2 ps
+TT     +164.0 ps    +8.7 ps
+FF     +203.2 ps    +5.1 ps
 ====== ============ ===========
 
 What stays
@@ -584,10 +585,11 @@ What stays
 - The ports, their edges, layers and order. Sign-off compares the ports and
   the pin order with release 1.1's layout.
 - The clocks, port delays and budgets of the 1.0 GHz part.
-- The power: 62.9 mW in sign-off's workload run and 5.10 mW at idle, with
-  no macro clock pin toggling (run r25).
+- The power: 62.6 mW in sign-off's workload run and 4.94 mW at idle, with
+  no macro clock pin toggling (run r27).
 - The function and the register map of the power-recovered part, and its
-  cycle behaviour apart from ``tlp_ready`` during a backlog.
+  cycle behaviour apart from ``tlp_ready`` during a backlog and the order
+  of requests while queue heads with credits wait.
 - The scan ports and their use. The chains are stitched from the compact
   part's own placement (16 chains, 931 to 932 flops on ``clk_core``), so
   test patterns must come from its netlist.

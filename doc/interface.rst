@@ -350,11 +350,14 @@ after the beat that completes the line is taken, with credits available and
 no hazard. Every line younger than a line that the hazard filter holds waits
 with it, and is not held to this limit.
 
-On the compact part, ``tlp_ready`` also falls while lines stand in a backlog
-behind the input FIFO, so that the limit holds again for the lines taken
-after it (section "Compact part"). The other parts keep taking beats, and at
-one line a cycle such a backlog then delays every later line by its length
-(*Beamish-TPH specification*, section "Compact part at 1.0 GHz").
+On the compact part, a line whose issue queue is empty and whose target
+holds a credit goes to the request port ahead of waiting queue heads, and
+``tlp_ready`` also falls while lines stand in a backlog behind the input
+FIFO, so that the limit holds for every line with a credit and no hazard
+(section "Compact part"). The other parts let waiting queue heads go first
+and keep taking beats, and at one line a cycle such a backlog then delays
+every later line by its length (*Beamish-TPH specification*, section
+"Pipeline").
 
 Meeting on one address or resource
 ----------------------------------
@@ -531,14 +534,24 @@ Compact part
 ------------
 
 The compact part, ``beamish_tph_compact``, is the power-recovered part in a
-smaller outline, with one change at the ports. ``tlp_ready`` also falls while
-lines stand in a backlog behind the input FIFO. Such a backlog stands while
-lines allocated in the tracker wait behind the one that the hazard filter is
-checking, or while a queue head with a credit waits for the request port.
-``tlp_ready`` is low from the third cycle after the backlog forms, so beats
-taken in the cycle in which it forms and in the two after it join the
-backlog. It then stays low until the backlog is gone and the input FIFO is
-empty, and every line taken after that meets the request latency.
+smaller outline, with two changes seen at the ports. Both concern the
+request latency.
+
+A line whose issue queue is empty and whose target holds a credit is
+requested ahead of the heads of other queues that wait with credits, so it meets the
+nominal 7 cycles from the acceptance of its beat. The heads are requested,
+round-robin, in the cycles that no such line needs.
+
+``tlp_ready`` also falls while lines stand in a backlog behind the input
+FIFO. Such a backlog stands while lines allocated in the tracker wait behind
+the one that the hazard filter is checking, or while a queue head with a
+credit waits for the request port. ``tlp_ready`` is low from the third cycle
+after the backlog forms, and then until the backlog is gone and the input
+FIFO is empty. Beats taken before it falls behave as any other: after a
+hazard hold their lines are younger than the held line and wait with it,
+a line to a target with an empty queue and a credit passes at 7 cycles, and
+a line to a target whose queue still holds lines is requested after them,
+in posted order.
 
 Its ports, parameters, registers and ``ID`` value are the power-recovered
 part's, and so is its cycle behaviour in every other respect, so everything

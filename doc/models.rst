@@ -281,6 +281,13 @@ the specification must state.
    queue head with a credit waits, the lines behind it are late, so the
    9-cycle request latency holds only if the input stops until no such
    head waits.
+   The compact part gives the cycle to a fresh line that can bypass
+   instead (*Beamish-TPH specification*, section "Pipeline"). The model
+   keeps the queue-first order and was not run with the other one. Since
+   the priority affects latency only, never order, its findings on
+   ownership, data and order carry over. Progress of the waiting queue
+   heads then rests on the drain, which stops the input, and the model
+   does not contain the drain. Both points are argued, not checked.
 #. A request credit is taken in cycle 6, when the line is picked. The data
    credit is taken when the picked entry is read.
 #. The data send picks, among the entries that have their DBID and have

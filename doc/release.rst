@@ -315,50 +315,107 @@ passing. A release run counts an open item as failed, so none can pass
 while the ``tool:`` row stands. ``.ci/run`` passed on a clean clone with
 an empty HOME in 1,493 s (``runs/r26_release.rst``).
 
+Release 1.7
+-----------
+
+Release 1.7 is the compact part with the fresh-line priority added to the
+drain. The locked testbench's ``random_addr`` run now ends with the
+transients, after a reset of its own, and adds a third: targets 1 and 2
+stall together and get their credits back in the same cycles, while the
+lines to targets 0 and 3, which never lack a credit, are held to the
+9-cycle limit throughout. Release 1.6's RTL requests those lines 10 cycles
+after their beats, and 11 with three targets stalled. When the stalled
+targets' credits return, their queue heads win the request register in
+every cycle, because a queue head with a credit went before the bypass. A
+fresh line to another target is then pushed into its own empty queue,
+which adds two cycles and a round-robin turn behind each waiting head. The
+drain lowers ``tlp_ready`` only three cycles after the heads start to wait,
+so the lines taken in those cycles, and those already in the pipeline,
+meet the backlog (*Beamish-TPH specification*, section "Pipeline").
+
+``eco/fresh_first.patch``, applied after the drain's patch, holds the
+queue pick back in a cycle in which a fresh line at the hazard check, not
+held, has an empty queue and a credit for its target, so that the line
+takes the request register by the bypass in the next cycle. The decision
+reads flops only. Queue heads take the other cycles, a credit is used only
+by a pick that is taken, and ``head_waiting`` still means that a queue
+head with a credit exists, so the drain still stops the input while heads
+wait. With it, ``random_addr`` passes with at most 7 cycles after each
+transient, ``make credit-return-probe`` gives 7 cycles with three targets
+stalled and with one, and the random-address run keeps 100% at a round
+trip of ``TRACKER_DEPTH`` - 16 and 96.8% at ``TRACKER_DEPTH`` - 12. The
+design descriptions list twelve runs again, so the design check's count of
+runs passes and the ``tool:`` row and its stand-in are gone.
+
+The compact part's mended RTL was synthesized in its own copy (47,297
+cells in sign-off's count) and laid out once with the compact flow
+unchanged. Run r27 (layout of commit 600dd13) gave SIGNOFF PASS with 29
+checks passed: setup +53.1 ps at SS, hold +12.8 ps at FF, 62.6 mW in the
+workload and 4.94 mW at idle, IR drop 0.41%, cell area 9,158 um2. Every
+own check passed with its bad inputs caught. The floorplan check's chain
+trace had to learn that repair puts clock inverters on a data net that is
+also a scan path (``runs/r27_fresh_first.rst``). The layouts of releases
+1.5 and 1.6 are not kept as configurations, and no ECO or metal-change
+script became unused.
+
 Open items in detail
 --------------------
 
-``tb/pending`` holds the ``tool:`` row for the design check's count of
-bench runs, on every configuration, and four rows for each part without
-the drain, ``beamish_tph`` (base, ECO and revision 1.2),
-``beamish_tph_1g2`` and ``beamish_tph_lp``: ``latency_transient`` in the
-bench, narrowed from the locked row, the same run in the gate-level runs
-on the synthesized and the routed netlist, and the coverage and mutants
-checks. Those two need every bench run to pass, so they end in an error
-on those parts and cannot be judged. The items below are open or weak.
+``tb/pending`` holds five rows for each part without the drain,
+``beamish_tph`` (base, ECO and revision 1.2), ``beamish_tph_1g2`` and
+``beamish_tph_lp``: ``random_addr`` in the bench, narrowed from the locked
+row, the same run in the gate-level runs on the synthesized and the routed
+netlist, and the coverage and mutants checks. Those two need every bench
+run to pass, so they end in an error on those parts and cannot be judged.
+There is no ``tool:`` row. The items below are open or weak.
 
-**Sign-off's count of bench runs.** The sign-off command's design check
-allows at most twelve bench runs. The locked testbench's new run
-``latency_transient`` is a thirteenth in every design description, and
-leaving any run out would weaken the bench, so the item fails on the count
-alone on all six configurations. No configuration can reach SIGNOFF PASS,
-and a ``--release`` run, in which nothing may be open, cannot pass either.
-``make bench-runs-check`` stands in: each run of every description names one
-test that the locked testbench dispatches, none is listed twice, and the
-base runs take 9.3 s together against the 40 s that sign-off asks for. Its
-five bad inputs are caught.
+**The request latency of releases 1.0 to 1.6.** The RTL of releases 1.0
+to 1.5 has no drain behind the FIFO. After a same-line pair, or a credit
+stall of one target, in a stream at one line a cycle, every later line is
+late by the backlog's length until the root port pauses, 55 cycles in
+``random_addr``. Release 1.6's compact part has the drain but lets queue
+heads go before the bypass, and around the credit return of two or three
+stalled targets it requests lines to the other targets 10 or 11 cycles
+after their beats. These RTL and layouts are released and are not
+changed. While the run fails, sign-off's coverage and mutants checks
+cannot be judged on releases 1.0 to 1.4, in CI and in ``make signoff``,
+and their earlier figures (runs r13 to r22) are the last ones.
 
-**The request latency of releases 1.0 to 1.5.** Their RTL has no drain
-behind the FIFO. After a same-line pair, or a credit stall of one target,
-in a stream at one line a cycle, every later line is late by the backlog's
-length until the root port pauses, 55 cycles in ``latency_transient``.
-Their RTL and layouts are released and are not changed. While the run
-fails, sign-off's coverage and mutants checks cannot be judged on releases
-1.0 to 1.4, in CI and in ``make signoff``, and their earlier figures (runs
-r13 to r22) are the last ones.
+**Lines of a stalled target.** One target's lines are requested in posted
+order, so a line to a target whose queue still holds lines after a credit
+stall is requested after them. The drain lowers ``tlp_ready`` three cycles
+after the queue heads start to wait, so the lines to such a target that
+are taken in those cycles, or are already in the pipeline, are late
+although its credits are back. The testbench judges only the lines to
+targets that were not stalled, and the latency of these lines was not
+measured. The drain's flag also rises on every queue pick, a single one in
+ordinary traffic included, which left the bench's rates unchanged.
 
-**Lines caught by a forming backlog.** The flag reaches ``tlp_ready`` three
-cycles after the backlog forms, so beats taken in that cycle and the two
-after it, and the lines already between the FIFO and the tracker, join the
-backlog and are late. After a credit stall some of them have a credit and
-no hazard. The testbench exempts the 600 cycles after each transient, so
-this is not measured. The flag also rises on every queue pick, a single one
-in ordinary traffic included, which left the bench's rates unchanged.
+**Request cycles lost to the fresh-line priority.** The queue pick is held
+back on flops alone, before the hazard compare's result is known. If the
+fresh line is then held by a match, or the line ahead of it takes its
+target's last credit, no request leaves in that cycle. The bench's rates
+did not change, and the loss was not measured otherwise.
 
-**Mutants in the drain.** Sign-off's mutants check drew none inside the
-drain's new lines in run r25. The RTL without the drain, which is the flag
-held low, fails ``latency_transient``; a flag held high would keep
-``tlp_ready`` low and stop every run.
+**Mutants in the drain and the priority.** Sign-off's mutants check drew
+none inside the drain's new lines in runs r25 and r27. In run r27 it drew
+one in the priority, the target select of its queue-empty test (mutant 9),
+which ``random_addr`` caught. The RTL without the drain, which is the flag
+held low, fails ``random_addr``, and so does the RTL without the priority
+(``make credit-return-probe-negative``). A flag held high would keep
+``tlp_ready`` low and stop every run. Mutant 101 of run r27 moves the
+round-robin mask in every cycle, also without a queue pick. It changes
+only which waiting head goes next, and the locked bench does not see it.
+The extra bench ``tests/round_robin_tb.sv`` checks the order of queue
+heads at the pins against the specification and catches it (``make
+round-robin-negative``). Sign-off counts an extra bench only outside a
+release, so the compact part's release run shows 16 of 20 in control
+logic.
+
+**The pipeline model and the priority.** The Murphi model of the pipeline
+keeps the queue-first order of cycle 6. It was not run with the compact
+part's priority, so its findings carry over to the compact part by
+argument only (*Protocol models*, the rules of the pipeline model).
 
 **Release 1.5.** ``make signoff`` on a clean clone of commit 9dc9479 took
 9,191 s (planned 9,500 s), and the compact part's release run passed in
@@ -406,9 +463,11 @@ buffers.
 +30.1 ps of setup at SS (run r23), 17 ps less than the power-recovered
 part, on a west-edge input into ``u_in_buffer.address_dws``, with its west
 region 70% full at placement against 51%. Release 1.6's layout, with the
-same flow and 59 more cells, closes at +44.7 ps on a west-edge input into
-``u_in_buffer.st_be`` (run r25). The cause of the 15 ps between two
-layouts of almost the same netlist was not traced.
+same flow and 59 more cells, closed at +44.7 ps on a west-edge input into
+``u_in_buffer.st_be`` (run r25), and release 1.7's, with 206 fewer cells
+than that, at +53.1 ps on a west-edge input into ``u_in_buffer.length``
+(run r27). The cause of the 23 ps between three layouts of almost the same
+netlist was not traced.
 
 **Region densities of the compact part.** The region map gave one
 placement density target, not a target per region. The placer then put the

@@ -134,16 +134,32 @@ cycle 6, and its request fields come from the stage-5 registers. Otherwise it
 is enqueued, and the round-robin choice picks a queue head that holds a credit
 and reads its fields from the address macro, which costs one more cycle.
 
-A queue head with a credit goes before the bypass. Queue heads are taken
-round-robin, starting after the target of the last queue pick. A
-line that loses to a queue head is enqueued even if its queue is empty, and
-so is a line that arrives in the cycle after a queue pick, whose request
-register is taken by the picked head's macro read. The request credit is
-taken in cycle 6, when the line is picked. Which of the two goes first
-affects latency only, never order. While queue heads with credits keep
-winning, or while the check pointer catches up after a hold, the lines
-behind them are late. In the compact part the input therefore stops until
-no such backlog stands (section "Wait on entries and the drain").
+In the parts released before the compact part, a queue head with a credit
+goes before the bypass. Queue heads are taken round-robin, starting after
+the target of the last queue pick. A line that loses to a queue head is
+enqueued even if its queue is empty, and so is a line that arrives in the
+cycle after a queue pick, whose request register is taken by the picked
+head's macro read. The request credit is taken in cycle 6, when the line is
+picked. While queue heads with credits keep winning, or while the check
+pointer catches up after a hold, the lines behind them are late.
+
+The compact part gives the request register to the fresh line instead. In
+cycle 5, when the line at the hazard check was allocated in the cycle before
+and was not held, its target's queue is empty and that target holds a
+credit, no queue head is picked, so that the register is free for the
+line's bypass in cycle 6. The decision reads only flops (``check_valid``,
+``key_fresh``, ``held``, ``key_target``, the queue heads' valid bits and the
+credit counts), since the compare result comes too late in the cycle. The
+free cycle is lost when the line is held by a match in that cycle, or when
+the line ahead of it takes its target's last credit, and the line is then
+enqueued. Queue heads take every other cycle, round-robin as above, and a
+credit is used only by a pick that is taken. A line with a credit, an empty
+queue and no hazard therefore always meets the nominal 7 cycles, whatever
+waits in the other queues. Which of the two goes first affects latency
+only, never order, since one target's lines are still requested in posted
+order. The compact part also stops its input while queue heads with credits
+wait, so that the freed cycles come (section "Wait on entries and the
+drain").
 
 The 512-bit data never wait after cycle 4. They are written into the data
 macros at allocation, and only the small metadata wait in stage 5 or in a
@@ -231,12 +247,11 @@ round-trip-probe``), against the 99.2% that the entry limit
 In the compact part a backlog behind the FIFO stops the input as well. Lines
 can fall behind in two places. After a hazard hold the check pointer catches
 up at one entry a cycle, while new lines are still allocated at one a cycle.
-After a credit stall of one target, its issue queue is served exactly as
-fast as new lines for it arrive, because one request leaves per cycle and a
-queue head goes before the bypass. At one line a cycle neither backlog would
-ever shrink, and every later line would be late by its length although it
-has a credit and no hazard. The drain after a wait on entries clears only
-the FIFO's own backlog, not one behind the FIFO.
+After a credit stall, the stalled queues can only be served in cycles that
+no fresh line needs, and at one line a cycle there are none. Neither
+backlog would ever shrink, and every later line would be late by its length
+or would hold the stalled lines back for good. The drain after a wait on
+entries clears only the FIFO's own backlog, not one behind the FIFO.
 
 ``tph_back_end`` therefore sets a flop, ``backlog``, in every cycle after
 one in which the check pointer lags allocation or a queue head with a credit
@@ -250,8 +265,15 @@ registers the flag again beside the west pins (``backlog_seen``). While
 is set, so the input resumes only once the backlog is gone and the FIFO is
 empty. For a condition in cycle *n*, ``backlog`` is high in cycle *n* + 1,
 ``backlog_seen`` in *n* + 2 and ``tlp_ready`` is low from *n* + 3. Beats
-offered in cycles *n* to *n* + 2 can still be taken, and they join the
-backlog together with the lines already in the pipeline.
+offered in cycles *n* to *n* + 2 can still be taken. After a hold, they and
+the lines already in the pipeline are younger than the held line and wait
+with it. When queue heads with credits wait, a line to a target whose queue
+is empty and holds a credit takes the free cycle ahead of them (section
+"Pipeline") and meets the nominal 7 cycles. A line to a target whose queue
+still holds lines is enqueued behind them, because one target's lines are
+requested in posted order, and it leaves in a cycle that the stopped input
+frees. Once the queues with credits are empty, no lag stands and the FIFO
+has emptied, the input resumes.
 
 Drops and framing
 ~~~~~~~~~~~~~~~~~
@@ -1233,43 +1255,44 @@ Compact part at 1.0 GHz
 -----------------------
 
 ``beamish_tph_compact`` is the power-recovered part laid out again in a
-smaller outline, with the drain on a backlog behind the FIFO added to its
-RTL. The die's next stepping packs the eight root ports closer, and the
+smaller outline, with the drain on a backlog behind the FIFO and the fresh
+line's priority in cycle 6 added to its RTL. The die's next stepping packs the eight root ports closer, and the
 power-recovered part placed at 54.3% with no overflow at global route, so
 there was room to give back. Register map, clocks, modes, port budgets, kit,
 corners and power are the power-recovered part's, and so are the function
-apart from that drain, the ports and the order of the pins along each edge.
+apart from those two changes, the ports and the order of the pins along each edge.
 In the layout only the outline and the pin positions change, so the
 abstract differs from release 1.1's in its size and pin positions alone.
 The part's RTL is synthesized on its own, and the routed netlist is proved
 equivalent to that synthesized netlist.
 
-Backlog drain
-~~~~~~~~~~~~~
+Backlog drain and fresh-line priority
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The part's RTL is the power-recovered part's with one more patch after the
-existing ones, which adds the drain on a backlog behind the FIFO (section
-"Wait on entries and the drain"). No other part has it. Releases 1.0 to 1.5
-(``beamish_tph``, ``beamish_tph-eco``, ``beamish_tph-meco``,
-``beamish_tph_1g2``, ``beamish_tph_lp`` and release 1.5's compact layout)
-let such a backlog stand, and in the testbench's run ``latency_transient``
-they request the first line judged after the same-line pair 55 cycles after
-its beat was taken.
+The part's RTL is the power-recovered part's with two more patches after
+the existing ones. The first adds the drain on a backlog behind the FIFO
+(section "Wait on entries and the drain"), and the second gives a fresh line
+that can pass its empty queue the request register ahead of queue heads
+(section "Pipeline"). No other part has them.
 
 On the compact part's RTL the locked testbench gives these figures in the
-bench of sign-off's run r25.
+bench of sign-off's run in run r27. With three targets stalled together, or
+one alone, the lines to the others also take at most 7 cycles (``make
+credit-return-probe``).
 
-===================== ============================================== ==========================
-Run                   Figure                                         Result
-===================== ============================================== ==========================
-``latency_transient`` Longest latency after the same-line pair       7 cycles over 1,993 lines
-``latency_transient`` Longest latency after the 48-cycle credit      7 cycles over 1,993 lines
-                      stall of one target
-``workload``          Line rate and request latency                  99.98%, 9 cycles
-``random_addr``       Line rate                                      100.000%
-``hazards``           Longest latency                                7 cycles
-``shapes``            Longest latency                                9 cycles
-===================== ============================================== ==========================
+================= ================================================ ==========================
+Run               Figure                                           Result
+================= ================================================ ==========================
+``random_addr``   Line rate                                        100.000%
+``random_addr``   Longest latency after the same-line pair         7 cycles over 1,993 lines
+``random_addr``   Longest latency after the 48-cycle credit stall  7 cycles over 1,993 lines
+                  of one target
+``random_addr``   Longest latency of lines to targets 0 and 3      7 cycles over 488 lines
+                  around the credit return of targets 1 and 2
+``workload``      Line rate and request latency                    99.98%, 9 cycles
+``hazards``       Longest latency                                  7 cycles
+``shapes``        Longest latency                                  9 cycles
+================= ================================================ ==========================
 
 Outline
 ~~~~~~~
@@ -1397,7 +1420,13 @@ Test                  What it drives
 ``shapes``            Unaligned, partial, multi-beat, malformed, poisoned and
                       zero-length TLPs
 ``random_addr``       Random line addresses, hazard holds and the rate against the
-                      false-match figure above
+                      false-match figure above. Then, after a reset of its own,
+                      single-line TLPs to four targets at one line a cycle, through
+                      a same-line pair, a 48-cycle credit stall of one target, and
+                      a stall of two targets whose credits come back together.
+                      Lines taken from 600 cycles after each of the first two are
+                      held to the latency limit, and so are the lines to the other
+                      two targets throughout the third
 ``core_reset``        Core reset alone in mid-traffic with requests outstanding, and
                       at every beat of a TLP
 ``apb_reset``         APB reset alone during traffic and register writes
@@ -1408,10 +1437,6 @@ Test                  What it drives
                       a full tracker
 ``stale``             Stale and reserved responses in traffic and when idle
 ``counters``          Counter saturation and clearing
-``latency_transient`` Single-line TLPs to four targets at one line a cycle, through
-                      a same-line pair and then a 48-cycle credit stall of one
-                      target. Lines taken from 600 cycles after each are held to
-                      the latency limit
 ===================== ===============================================================
 
 Every reset test applies the reset at the minimum length from a random phase.

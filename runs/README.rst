@@ -54,6 +54,8 @@ r25    ae6a9db  compact part with the     +44.7 (7) 0        +10.3 (7) 0        
                 drain, ``--record``
 r26    57f8bf5  clean ``make signoff``,   +44.7 (7) 0        +10.3 (7) 0        0        9,204 (7)   ``r26_release.rst``
                 release 1.6, all six open
+r27    600dd13  compact part with the     +53.1 (7) 0        +12.8 (7) 0        0        9,158 (7)   ``r27_fresh_first.rst``
+                priority, ``--record``
 ====== ======== ========================= ========= ======== ========= ======== ======== =========== =====================================
 
 (1) OpenSTA on the unbuffered netlist; the synthesis estimate read 0 ps.

@@ -67,19 +67,19 @@ beamish_tph_compact,bench_line_rate_pct,99.98
 beamish_tph_compact,bench_line_rate_stash_disabled_pct,100
 beamish_tph_compact,bench_request_latency_cycles,9
 beamish_tph_compact,bench_request_latency_stash_disabled_cycles,9
-beamish_tph_compact,cell_area_um2,9203.61
+beamish_tph_compact,cell_area_um2,9157.93
 beamish_tph_compact,core_area_um2,19481.8
 beamish_tph_compact,die_area_um2,20752
 beamish_tph_compact,excepted_endpoints,4720
 beamish_tph_compact,exceptions,18
-beamish_tph_compact,hold_slack_ns,0.010311
+beamish_tph_compact,hold_slack_ns,0.012808
 beamish_tph_compact,max_delays_ns,1
 beamish_tph_compact,period_ns,1
-beamish_tph_compact,power_mw,62.8765
-beamish_tph_compact,setup_slack_ns,0.044692
-beamish_tph_compact,synth_cells,47503
+beamish_tph_compact,power_mw,62.6457
+beamish_tph_compact,setup_slack_ns,0.053101
+beamish_tph_compact,synth_cells,47297
 beamish_tph_compact,timed_endpoints,59809
-beamish_tph_compact,wire_length_um,468306
+beamish_tph_compact,wire_length_um,469447
 beamish_tph_lp,bench_line_rate_pct,99.98
 beamish_tph_lp,bench_line_rate_stash_disabled_pct,100
 beamish_tph_lp,bench_request_latency_cycles,9
