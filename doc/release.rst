@@ -323,8 +323,9 @@ drain. The locked testbench's ``random_addr`` run now ends with the
 transients, after a reset of its own, and adds a third: targets 1 and 2
 stall together and get their credits back in the same cycles, while the
 lines to targets 0 and 3, which never lack a credit, are held to the
-9-cycle limit throughout. Release 1.6's RTL requests those lines 10 cycles
-after their beats, and 11 with three targets stalled. When the stalled
+9-cycle limit throughout. Release 1.6's RTL requests the first of them
+that is late 10 cycles after its beat, and so it does with three targets
+stalled (``make credit-return-probe-negative``). When the stalled
 targets' credits return, their queue heads win the request register in
 every cycle, because a queue head with a credit went before the bypass. A
 fresh line to another target is then pushed into its own empty queue,
@@ -375,8 +376,8 @@ stall of one target, in a stream at one line a cycle, every later line is
 late by the backlog's length until the root port pauses, 55 cycles in
 ``random_addr``. Release 1.6's compact part has the drain but lets queue
 heads go before the bypass, and around the credit return of two or three
-stalled targets it requests lines to the other targets 10 or 11 cycles
-after their beats. These RTL and layouts are released and are not
+stalled targets it requests lines to the other targets late, the first
+10 cycles after its beat. These RTL and layouts are released and are not
 changed. While the run fails, sign-off's coverage and mutants checks
 cannot be judged on releases 1.0 to 1.4, in CI and in ``make signoff``,
 and their earlier figures (runs r13 to r22) are the last ones.

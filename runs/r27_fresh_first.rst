@@ -30,7 +30,10 @@ cycle and a round-robin turn behind each waiting head. The drain sees
 ``head_waiting`` and lowers ``tlp_ready``, but only from the third cycle
 after the heads start to wait, so the lines taken in those cycles and the
 ones already in the pipeline met the backlog. With three targets stalled
-the remaining target's lines took 11 cycles, and with one, exactly 9.
+the run also fails at 10 cycles, at the first late line, where it stops
+(``make credit-return-probe-negative``). With one target stalled it
+passes at exactly 9 cycles (the probe's ``one`` case run by hand on that
+RTL, 737 lines).
 
 On the parts without a drain the run fails earlier, 55 cycles after the
 same-line pair, as in run r25, and stops there.
