@@ -354,10 +354,22 @@ unchanged. Run r27 (layout of commit 600dd13) gave SIGNOFF PASS with 29
 checks passed: setup +53.1 ps at SS, hold +12.8 ps at FF, 62.6 mW in the
 workload and 4.94 mW at idle, IR drop 0.41%, cell area 9,158 um2. Every
 own check passed with its bad inputs caught. The floorplan check's chain
-trace had to learn that repair puts clock inverters on a data net that is
-also a scan path (``runs/r27_fresh_first.rst``). The layouts of releases
+trace now follows clock inverters, which repair had put on a data net that
+is also a scan path (``runs/r27_fresh_first.rst``). The layouts of releases
 1.5 and 1.6 are not kept as configurations, and no ECO or metal-change
 script became unused.
+
+Release 1.7 is commit 0972336. In run r28, a clean clone of it beside the
+locked limits ran ``make signoff`` (9,552 s), which ended SIGNOFF PASS on
+``beamish_tph_compact`` and SIGNOFF OPEN on the five earlier
+configurations, each on its rows of ``tb/pending`` alone. Every own check
+passed, each bad input was caught, and ``record`` passed against runs r15,
+r17, r19, r21 and r27. ``make rebuilt-same`` found the five earlier
+layouts equal to release 1.6's clean-clone build, and the compact layout
+equal to run r27's. ``signoff run --release`` on ``beamish_tph_compact``
+passed in 1,424 s with 30 checks passed and 16 of 20 control-logic mutants
+caught by the locked bench. ``.ci/run`` passed on a clean clone with an
+empty HOME in 1,449 s (``runs/r28_release.rst``).
 
 Open items in detail
 --------------------

@@ -56,6 +56,8 @@ r26    57f8bf5  clean ``make signoff``,   +44.7 (7) 0        +10.3 (7) 0        
                 release 1.6, all six open
 r27    600dd13  compact part with the     +53.1 (7) 0        +12.8 (7) 0        0        9,158 (7)   ``r27_fresh_first.rst``
                 priority, ``--record``
+r28    0972336  clean ``make signoff``,   +53.1 (7) 0        +12.8 (7) 0        0        9,158 (7)   ``r28_release.rst``
+                release 1.7, compact PASS
 ====== ======== ========================= ========= ======== ========= ======== ======== =========== =====================================
 
 (1) OpenSTA on the unbuffered netlist; the synthesis estimate read 0 ps.
