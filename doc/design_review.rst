@@ -540,8 +540,10 @@ release 1.6 adds, each with the run that answers it. They are not the rows of th
        ``key_target``, the queue heads' valid bits and the credit counts),
        not the compare result.
      - Run r27: sign-off's setup at SS passes with +53.1 ps at worst, on a
-       west-edge input, so the new path has at least that much. Its own
-       slack was not reported.
+       west-edge input. ``make compact-fresh-path`` times the routed layout
+       with its SPEF at SS in the flow's own analysis: the worst path from
+       those flops, ``held`` to the request macro's read address, has
+       +148.4 ps.
    * - C10
      - Queue heads now wait for cycles that no fresh line needs, and a
        mutant of the round-robin mask survives the locked bench.

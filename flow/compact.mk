@@ -135,3 +135,15 @@ compact-macro-paths: compact-place
 	@join -j 2 -o 1.2,1.3,2.3 <(sort -k2 $(COMPACT_DIR)/macro_paths_lp.txt) <(sort -k2 $(COMPACT_DIR)/macro_paths_compact.txt) \
 		| awk 'BEGIN { printf "%-50s %10s %10s\n", "macro", "lp ps", "compact ps" } { printf "%-50s %10.1f %10.1f\n", $$1, $$2, $$3 }' \
 		| tee $(COMPACT_DIR)/macro_paths.txt
+
+# Setup paths at SS from the hazard filter's flops that decide the fresh-line
+# priority, on the routed compact layout with its SPEF
+.PHONY: compact-fresh-path
+compact-fresh-path: compact-gds
+	@mkdir -p $(COMPACT_DIR)/fresh_path
+	OUT=$(COMPACT_DIR)/fresh_path LAYOUT=$(COMPACT_ROUTE_DIR)/beamish_tph.odb SPEF=$(COMPACT_ROUTE_DIR)/beamish_tph.spef \
+		SDC=$(COMPACT_ROUTE_DIR)/beamish_tph.sdc SHIFT_SDC=$(COMPACT_ROUTE_DIR)/beamish_tph_shift.sdc \
+		THREADS=$(COMPACT_THREADS) FLOW_HOME=$(abspath $(KIT_HOME)) $(PLACE_ROUTE) flow/fresh_path.tcl \
+		> $(COMPACT_DIR)/fresh_path/fresh_path.log 2>&1 \
+		|| { grep -h "FLOW-FAIL\|ERROR" $(COMPACT_DIR)/fresh_path/fresh_path.log; tail -5 $(COMPACT_DIR)/fresh_path/fresh_path.log; exit 1; }
+	@cat $(COMPACT_DIR)/fresh_path/fresh_path.txt

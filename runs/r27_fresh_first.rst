@@ -152,7 +152,10 @@ Not done or unchecked
   loses its target's last credit to the line ahead. Not measured apart from
   the bench's rates.
 - The new path from the hazard filter's flops to the request macro's read
-  address was not reported on its own. Sign-off's worst setup path at SS,
-  +53.1 ps, is a west-edge input.
+  address was not reported in this run. Sign-off's worst setup path at SS,
+  +53.1 ps, is a west-edge input. ``make compact-fresh-path``, written
+  after run r28 and run on this layout, times the paths from those flops at
+  SS with the routed SPEF in the flow's own analysis: +148.4 ps at worst,
+  from ``held`` to the request macro's ``raddr_in[4]``.
 - The Murphi pipeline model was not run with the new priority.
 - The clean-clone release run is run r28.
